@@ -237,10 +237,11 @@ replacements.
 Prediction
 ----------
 
-For each reference the horizontal filter runs on ``H = ((15*step_y + 1023) >> 10) + 8``
-rows of the window, and the vertical filter gives 16 rows, exactly as the AV1
-specification's block inter prediction process (section 7.11.3.4) does for a 16x16 block
-with ``x`` and ``y`` set to the command's fractions. ``InterRound0`` is 3, and
+For each reference the window holds ``H = ((15*step_y + 1023) >> 10) + 8`` rows, and
+the vertical filter gives 16 rows, exactly as the AV1 specification's block inter
+prediction process (section 7.11.3.4) does for a 16x16 block with ``x`` and ``y`` set to
+the command's fractions. The block filters horizontally only the rows that the 16 output
+rows need, ``((frac_y + 15*step_y) >> 10) + 8`` of them, which never exceeds ``H``. ``InterRound0`` is 3, and
 ``InterRound1`` is 11 for mode 0 and 7 otherwise. The filters are the AV1
 ``Subpel_Filters`` rows 0 (regular), 1 (smooth) and 2 (sharp), indexed by position bits
 9:6. The predictions are then combined as the AV1 specification's sections 7.11.3.14 and
@@ -339,24 +340,26 @@ copy of ``ENABLE`` is 1. Clearing ``ENABLE`` stops new commands only. Accepted o
 Prediction output (east port)
 -----------------------------
 
-``pred_ready`` is registered at the east edge, and the block stalls only when that
-registered ready is 0 and both entries of the two-entry output buffer are occupied. A
-stall stops every pipeline register and the SRAMs on the next edge, and no beat is lost.
+``pred_ready`` is registered at the east edge together with the occupancy of the
+two-entry output buffer: the register is set at an edge where ``pred_ready`` is 0 and the
+buffer holds two beats after that edge. It stops every pipeline register and the SRAMs on
+the next edge, and no beat is lost.
 A receiver that raises ``pred_ready`` only after it sees ``pred_valid``, or a ready that
 toggles, costs no throughput while the beats are at least four cycles apart, which they
 always are. The output buffer never holds more than two beats.
 
-From the SRAM read of the last reference row that an output sample needs to the cycle in
-which its beat is first shown on ``pred_data``, at most 16 cycles pass without stall.
+Every output row is computed in the period in which the last window row that it needs is
+read (a row that is already in the window is read and filtered again). From that read to
+the cycle in which the sample's beat is first shown on ``pred_data``, 15 cycles pass with
+``pred_ready`` high, against the limit of 16.
 
 Throughput
 ----------
 
 With both references at unit vertical step a sub-block takes 23 periods of 16 cycles,
 368 cycles, and a sub-block follows the one before without a lost cycle when its command
-and windows are ready. At the 2x vertical step it takes 38 periods, 608 cycles. In
-general a sub-block takes one period for each row that the horizontal filters produce,
-plus one for each output row whose rows are already in the window.
+and windows are ready. At the 2x vertical step it takes 38 periods, 608 cycles. No step up
+to 1024 takes more than 23 periods, and no pair of steps more than 38.
 
 Registers (AHB-Lite, ``hclk``)
 ------------------------------
@@ -423,8 +426,14 @@ A write to ``CTRL`` updates the register at once and starts a settings transfer 
 carries the clear to the core. The transfer holds its data in a register while a toggled
 request crosses to ``clk`` through two flip-flops, and the core takes the whole word at
 once and returns a toggled acknowledge. A write that comes while a transfer is in flight
-is sent when it ends, so back-to-back writes leave the core with the last value. The core
-never holds a mix of old and new settings.
+is sent when it ends, so back-to-back writes leave the core with the last ``CTRL`` value,
+and the ``ERROR`` clears of all the writes since the last transfer are sent together. The
+core never holds a mix of old and new settings. When an error sets a bit in the same cycle
+as its clear arrives, the bit stays set.
+
+``STATUS.CORE_READY`` is built on the fabric side: it is 1 when the core is out of reset (as
+seen through a synchronizer), no settings transfer is waiting or in flight, and the last
+one has ended since the reset of either domain.
 
 Resets
 ------
@@ -443,11 +452,13 @@ Resets
      - 4 ``hclk`` cycles
      - the AHB slave and the fabric side of both crossings
 
-``rst_n`` is synchronized into ``clk`` by two flip-flops, and the core is in reset from
-the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. While
-the core is in reset, ``ref_ready``, ``cmd_ready``, ``mask_ready`` and ``pred_valid``
-are 0, and the clock gates are held open so that the synchronous reset reaches every
-register. A word offered in the first cycle after the reset ends waits until ready rises.
+``rst_n`` is synchronized into ``clk`` by two flip-flops. The core's registers take the
+reset at every ``clk`` edge from the third after ``rst_n`` falls to the second after it
+rises, and the core is in reset between the first and the last of these edges. A transfer
+that takes place at an edge before the first is treated like data in flight and lost.
+While the core is in reset, ``ref_ready``, ``cmd_ready``, ``mask_ready`` and
+``pred_valid`` are 0, and the clock gates are held open so that the synchronous reset
+reaches every register. A word offered in the first cycle after the reset ends waits until ready rises.
 Beats in flight are lost, and the receiver sees no partial sub-block after the reset.
 The AHB side keeps working during a core reset: ``STATUS.CORE_READY`` reads 0, and a
 ``CTRL`` write is sent once the core is out of reset.

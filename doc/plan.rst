@@ -15,9 +15,13 @@ Product sizing
 
 An 8K television decoder carries four pipes. At 8K and 60 frames per second in 4:2:0,
 one pipe must deliver ``7680 * 4320 * 1.5 * 60 / 256 / 4`` = 2.92 million sub-blocks a
-second, or one every 386 core cycles. The limit for a sub-block with both references at
-unit vertical step is 380 cycles, and 620 at the 2x vertical step, which only a resolution
-switch uses.
+second, or one every 386 core cycles. This counts one Cb and one Cr sub-block for every
+two luma sub-blocks, which holds for compound blocks of 32x32 luma samples and larger. A
+compound 16x16 block has 8x8 chroma blocks, each predicted as a whole sub-block, and needs
+three sub-blocks for its 256 luma samples, so a frame made only of such blocks would need
+193 cycles per sub-block. The decoder's rate therefore assumes that most compound content is
+in blocks of 32x32 and up. The limit for a sub-block with both references at unit vertical
+step is 380 cycles, and 620 at the 2x vertical step, which only a resolution switch uses.
 
 Units
 -----
@@ -79,23 +83,29 @@ group ``g = s / 8`` and column pair ``m = (s / 2) % 4``, and lane k takes column
 ``c = 8*g + 2*m + k``. The horizontal and the vertical work of a period take the columns in
 the same order, the vertical five cycles later.
 
-For reference x let ``h_x`` be the next window row to filter, ``H_x`` the window's row count
-and, for the next output row r, ``lo_x = (frac_y_x + r*step_y_x) >> 10`` its first window
-row. At the start of each period the sequencer decides:
+For reference x let ``h_x`` be the next window row to filter and, for the next output row
+r, ``lo_x = (frac_y_x + r*step_y_x) >> 10`` its first window row. At the start of each
+period the sequencer decides:
 
-- the horizontal lane of reference x runs, on row ``h_x``, when ``h_x < H_x`` and
-  ``h_x <= lo_x + 7``,
+- the horizontal lane of reference x filters a new row ``h_x`` when ``h_x <= lo_x + 7``,
 - the vertical lanes run, on output row r, when for every reference that the command reads
-  ``lo_x + 7`` equals the last row that the window holds after this period's writes.
+  ``lo_x + 7`` is the newest row in the window after this period's writes,
+- when the vertical lanes run and reference x has no new row, its horizontal lane filters
+  the newest row ``lo_x + 7`` again and writes the same values back. Every output row is
+  then computed in the period in which the last row that it needs is read, which the depth
+  limit below counts from.
 
-The window row that a horizontal row overwrites (``h_x - 8``) is then never needed by the
-output row of the same period or a later one, and every row that an output row needs is in
-the window when its taps are read. A horizontal write and a vertical read of the same slot
-and column meet only in one cycle, where the read takes the old value. At unit step this
-gives 7 periods of horizontal work alone and 16 with both, 23 periods or 368 cycles; at the
-2x step it gives 38 periods, 608 cycles. The first period of the next sub-block follows the
-last period of the one before. A single-reference sub-block keeps the same cycle slots, and
-those of reference 1 stay idle.
+The window row that a new row overwrites (``h_x - 8``) is then never needed by the output
+row of the same period or a later one, and every row that an output row needs is in the
+window when its taps are read. A window column written in cycle 4 of a slot is read by the
+vertical lanes in cycle 5 of the same slot, and the next write to it comes 16 cycles later.
+The sub-block ends with the period that runs output row 15, so a reference filters
+``lo_x(15) + 8`` rows, which is at most the window's ``H`` rows. At unit step this gives 7
+periods of horizontal work alone and 16 with both, 23 periods or 368 cycles; at the 2x step
+it gives 38 periods, 608 cycles. An independent simulation of these rules gave at most 23
+periods for every step up to 1024 at every fraction, and at most 38 for any pair of steps.
+The first period of the next sub-block follows the last period of the one before. A
+single-reference sub-block keeps the same cycle slots, and those of reference 1 stay idle.
 
 A sub-block needs its command, each window that it reads, and in wedge mode its mask,
 complete before its first period. Its halves are released after its last period.
@@ -147,12 +157,14 @@ Pipeline
      - 11
      - output buffer entry, shown on ``pred_data`` from the next cycle
 
-Each lane cycle reads its own segment, so every output sample enters the output buffer 11
-cycles after the read of the last window row that it needs, which is the read of its
-reference 1 slot, and is shown on ``pred_data`` one cycle later. The limit is 16 cycles without stall. An assertion in the RTL
-checks it for every beat, and another that the output buffer never holds three beats. We
-add no stage to buy timing, because the segment and the vertical taps fan out to every
-lane from one register.
+Each lane cycle reads its own segment, so every sample is filtered from a read of its own
+period. A beat leaves the packing stage when its second column pair arrives, so the first
+pair of a beat, read in slot s, is shown on ``pred_data`` in cycle s + 15 with
+``pred_ready`` high, and the last pair, read in slot s + 3, in cycle s + 15 too. The limit
+is 16 cycles without stall, so one cycle is left, and no stage can be added. An assertion in
+the RTL checks the depth for every beat, and another that the output buffer never holds
+three beats. We add no stage to buy timing in any case, because the segment and the vertical
+taps fan out to every lane from one register.
 
 Stage tokens
 ~~~~~~~~~~~~
@@ -195,12 +207,15 @@ enters a two-flop synchronizer. ``hresetn`` is used directly in the ``hclk`` dom
 reaches the core through a synchronizer.
 
 Each unit has a root clock gate, enabled when the unit has a valid token in or entering its
-stages and the pipeline is not stalled, or while the core is in reset. The input stages,
-the command queue, the output buffer, the stall flop, the reset synchronizers and the
-crossings run on the free clock. The stall flop stands beside ``pred_ready``'s register at
-the east edge and is set when that registered ready is 0 and the output buffer holds two
-beats. Its output feeds every root gate's enable in the same cycle, so the next edge is
-stopped. The root gates stand together at the centre of the core, near the clock root,
+stages and the pipeline is not stalled, or while the core is in reset. The gates of the
+reference buffers and the mask buffers are also enabled when their input buffer holds a word
+that can be written and the pipeline is not stalled, because the windows and masks must be
+written before any token exists. The input stages, the command queue, the output buffer, the
+stall flop, the reset synchronizers and the crossings run on the free clock. The stall flop
+is the register of ``pred_ready`` at the east edge: at each edge it takes
+``!pred_ready`` and the output buffer's occupancy after that edge, and is 1 when ready is 0
+and the buffer then holds two beats. Its output feeds every root gate's enable in the same
+cycle, so the next edge is stopped. The root gates stand together at the centre of the core, near the clock root,
 where their clock arrives before that of the registers below them, so the path from the
 stall flop to the gates' enables is budgeted in the floorplan:
 

@@ -1,0 +1,212 @@
+Waterbuck-MCP design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it and reported the
+faults that they could show. A second reading of the plan added cases 12 to 16, and the
+later changes to the plan (the period schedule, the shared mask buffers, the chroma mask and
+the crossings) were reviewed the same way, which gave rows 17 to 27. Every row names the test or run
+that covers it. Runs are those of the verification plan (Waterbuck-MCP verification plan,
+Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The stall came from the raw registered ``pred_ready``. A receiver that raises ready
+       only after it sees ``pred_valid`` held ready low after reset, every root gate stayed
+       shut, and no beat was ever produced.
+     - high
+     - The stall flop is set only when a beat is held (see row 13 for the final rule).
+     - ``stalls`` (ready held low until valid)
+   * - 2
+     - ``ref_ready`` was still 1 in the cycle after a stall started, so a west word was
+       accepted into a register whose clock was stopped, and was lost. The same held for
+       commands and masks.
+     - high
+     - West and north inputs have small buffers on the free clock, with ready from their
+       own room.
+     - ``stalls`` (a stall in the cycle after each accepted input)
+   * - 3
+     - The start fraction was defined at the sub-block's own position. AV1 scales once per
+       prediction block, so column 48 of a 64x64 block with xScale 17976 (xStep 1124) sits
+       at fraction 786 (phase 12), where scaling at the sub-block gives 762 (phase 11).
+     - high
+     - The command carries the fraction of ``startX + 16*k*xStep`` of the prediction block.
+     - ``block64``; the model's own test
+   * - 4
+     - The mask buffers could swap in the middle of a mask, leaving it split between the
+       two macros.
+     - high
+     - Masks are counted complete only after their 64th word, and a wedge sub-block waits
+       for its own mask (see row 14).
+     - ``masks`` (a pause at every word position)
+   * - 5
+     - The 16-cycle depth held only for a row's first beat when a segment was read once a
+       group: columns 6 and 7 arrived 17 cycles after their read.
+     - medium
+     - A reference is read in every cycle that serves it.
+     - RTL assertion on every beat, in every run
+   * - 6
+     - A synchronous reset never reached registers behind a closed root gate, so stale
+       beats left ahead of the next sub-block.
+     - high
+     - While a domain's reset is asserted, its root gates are held open.
+     - ``resets`` (reset with ready low and the output buffer full); gate-level runs from
+       random starts
+   * - 7
+     - A synchronizer on ``hresetn`` kept the slave in reset for two edges after the AHB
+       release, so an address phase in the first cycle was dropped.
+     - high
+     - ``hresetn`` is used directly and timed as an AHB input.
+     - ``ahb`` and ``resets`` (an access in the first cycle after ``hresetn``)
+   * - 8
+     - A reset of one domain during a settings transfer could leave a mix of old and new
+       settings.
+     - medium
+     - The core takes the held word whole. After either reset the settings are sent again,
+       and no command is accepted until that transfer ends.
+     - ``resets`` (each reset alone in each cycle of the transfer)
+   * - 9
+     - At ``LANES`` = 3 the vertical lanes share one row's phase and take 12 cycles per
+       output row, about 265 cycles per sub-block against 253.
+     - high
+     - ``LANES`` stays at 2.
+     - ``workload`` and ``vstep2`` figures
+   * - 10
+     - The throughput goals were fixed at 380 and 620 cycles and would have passed
+       265 cycles at 3 lanes.
+     - medium
+     - The goals take each figure back to 2 lanes with the printed lane count.
+     - sign-off goals
+   * - 11
+     - The cell bar of 100,000 allows 150,000 synthesized cells, three times the plan.
+     - medium
+     - No change: the bar catches a runaway synthesis. The planned 50,000 placed cells are
+       tracked against the placed netlist.
+     - cell count in the run table at each synthesis
+   * - 12
+     - Difference-weighted chroma took a mask computed from the chroma predictions, where
+       AV1 uses the 2x2 average of the luma mask. With equal luma predictions (weight 38)
+       and chroma predictions 200 and 40 at 8 bits, AV1 gives 135 and the plan gave 160.
+     - high
+     - The command has a plane and a quadrant field. Luma difference-weighted sub-blocks
+       write their averaged weights into a 16x16 chroma mask, which the chroma sub-blocks
+       use, and the luma sub-blocks of a 32x32 area come before their chroma.
+     - ``chroma``; the model's whole-block test
+   * - 13
+     - With the stall rule of row 1, a ready that toggles or waits for valid still cost one
+       or two cycles per beat, 432 or 496 cycles per sub-block against 380.
+     - high
+     - The stall flop is set only when the registered ready is 0 and both output buffer
+       entries are full. Beats are at least four cycles apart, so a third never arrives.
+     - ``stalls`` (toggling and valid-first ready) and the RTL assertion on the buffer
+   * - 14
+     - A wedge sub-block could reach the blend before its mask buffer was swapped in, when
+       the mask after it was partly written and the mode-info stage paused.
+     - high
+     - The swap is gone. The two mask buffers hold eight slots that the writer and the
+       blend take in turn, a blend read takes a buffer's port for its cycle while a write
+       waits, and a sub-block needs only its own mask complete.
+     - ``masks`` (a long pause inside the following mask)
+   * - 15
+     - The west buffer could deadlock when one reference was fetched ahead of the other:
+       words for a third window of reference 0 blocked reference 1's window of the oldest
+       sub-block.
+     - medium
+     - The interface requires every window of a sub-block before any of the next, and the
+       block sets ``ERROR.ORDER`` when it detects the deadlock.
+     - ``limits``
+   * - 16
+     - A fabric reset or a register write changed the bit depth in the middle of a
+       sub-block and of commands already queued.
+     - medium
+     - The core stores ``DEPTH10`` with each command when it accepts it. ``ENABLE`` only
+       gates new commands.
+     - ``chroma`` (a depth change while commands are queued); ``resets``
+   * - 17
+     - The root gates opened only for a valid token, and the SRAMs sit behind them. After
+       reset the first window could never be written, so no sub-block could start and the
+       west buffer filled for good. Masks locked up the same way.
+     - high
+     - The gates of the reference and mask buffers are also enabled by a writable word in
+       their input buffer.
+     - every run that sends a window
+   * - 18
+     - Output rows whose window rows were all read in an earlier period (both steps 512:
+       31 cycles; step 64: 255 cycles; steps 1024 and 2048 mixed: 31 cycles) broke the
+       16-cycle limit.
+     - medium
+     - When the vertical lanes run and a reference has no new row, its newest row is read
+       and filtered again, so every output row is computed in the period of its last read.
+     - RTL depth assertion in ``limits`` and ``modes8`` (steps 64 to 2048)
+   * - 19
+     - The plan counted 11 cycles plus 1 from the read to the port, but a beat waits in the
+       packing stage for its second column pair: 15 cycles from the first pair's read.
+     - low
+     - The plan gives 15 cycles and the one cycle of margin.
+     - RTL depth assertion
+   * - 20
+     - The horizontal rule never produced row ``H - 1`` when the last output row needs
+       fewer rows (step 512, step 1536), and a sub-block that waited for every row hung at
+       step 100.
+     - medium
+     - A sub-block ends with the period of output row 15, and a reference filters only the
+       rows that the output needs.
+     - ``limits`` and the model's period count
+   * - 21
+     - The stall flop took the already registered ready, so the pipe stopped one edge late
+       and stalled for a cycle after the buffer had drained.
+     - medium
+     - The stall flop is the register of ``pred_ready`` itself, with the occupancy after
+       the edge.
+     - ``stalls``; RTL assertion on the output buffer
+   * - 22
+     - Ready registers took the synchronous reset one edge after the core counted as in
+       reset, so a command accepted at that edge was lost while the port read as open.
+     - medium
+     - The reset window at the ports is defined from the edge at which the registers take
+       the reset, and earlier transfers count as in flight.
+     - ``resets``
+   * - 23
+     - A reset of the sender during a transfer cleared the held word while the receiver
+       could still be taking it, so the core could take a value never written (ENABLE 1
+       with 8 bits), and ``COUNT`` could read a mix of bits.
+     - medium
+     - The held words of both crossings have no reset. Only the toggles reset, and a sender
+       loads a new word only when its last request has been acknowledged.
+     - ``resets`` (each reset in each cycle of a transfer)
+   * - 24
+     - ``CORE_READY`` could read 1 for the whole of a minimum-length core reset, and 1
+       right after a ``CTRL`` write while the core still held the old value.
+     - low
+     - The core's reset is synchronized into ``hclk``, and ``CORE_READY`` is built on the
+       fabric side from it and the transfer state.
+     - ``resets`` and ``ahb``
+   * - 25
+     - Two W1C writes to ``ERROR`` in a row, with a ``CTRL`` write after them, lost the first
+       clear because only the last value was sent. A set and a clear in one cycle had no
+       stated outcome.
+     - low
+     - Clears accumulate until they are sent, and a set in the same cycle as its clear wins.
+     - ``ahb``
+   * - 26
+     - The plan had no outline, pin plan or grid, so the 268 west pins and the stall wire
+       could not be checked against an edge.
+     - medium
+     - The Floorplan and Power grid sections are derived from the first synthesis.
+     - the floorplan check in CI
+   * - 27
+     - The 386-cycle rate counts 1.5 sub-blocks per 256 luma samples, which holds only for
+       compound blocks of 32x32 and up. Compound 16x16 blocks need three sub-blocks each,
+       193 cycles per sub-block.
+     - medium
+     - No design change. The plan states the block-size assumption. Packing small chroma
+       blocks into one sub-block is not part of this block.
+     - none; stated in the plan
