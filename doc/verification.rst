@@ -21,8 +21,9 @@ read with ``$readmemh``, one value a line.
      - content
    * - ``case.hex``
      - 32
-     - line 0 the number of commands, 1 of west words, 2 of mask words, 3 of beats,
-       4 the ``DEPTH10`` setting (0 or 1), 5 the expected ``ERROR`` bits after the case
+     - line 0 the number of commands, 1 of west words, 2 of mask words, 3 of expected
+       beats, 4 the ``DEPTH10`` setting (0 or 1) of the first command, 5 the expected
+       ``ERROR`` bits after the case, 6 the number of commands at the end that never start
    * - ``cmd.hex``
      - 128
      - the commands in order
@@ -36,10 +37,29 @@ read with ``$readmemh``, one value a line.
    * - ``pred.hex``
      - 44
      - expected beats in order: bits 39:0 ``pred_data``, bit 40 ``pred_last``, the rest 0
+   * - ``depth.hex``
+     - 1
+     - the ``DEPTH10`` setting of each command
+   * - ``error.hex``
+     - 8
+     - the ``ERROR`` bits that each command raises
 
-The west words of a case keep the ordering rule: every window of a sub-block comes before any
-window of the next. Cases are small enough to be committed, and ``make cases`` writes them
-again.
+The west words of every case but ``order`` keep the ordering rule: every window of a
+sub-block comes before any window of the next. Cases are small enough to be committed, and ``make cases`` writes them
+again. Every file begins with a ``//`` comment line.
+
+Where ``depth.hex`` changes between two commands, the testbench writes ``CTRL`` with the new
+``DEPTH10`` once the earlier command has been accepted, and offers the later one when
+``STATUS`` shows ``CORE_READY`` with the new ``CORE_DEPTH10``. Only ``chroma`` changes the depth. ``ERROR_POS`` after a case
+holds the position of the first command whose ``error.hex`` line is not 0. A ``MASK`` error
+belongs to the wedge sub-block that reads the weight.
+
+The ``order`` case breaks the ordering rule on purpose. Its last three commands deadlock the
+west buffer, because the reference 1 window of the first of them is sent after the
+reference 0 windows of the other two, and line 6 of ``case.hex`` is 3. The testbench checks
+the beats of the commands before them, waits until ``ERROR`` shows ``ORDER`` (which
+``error.hex`` lists on the first of the three), and gives up the west words that are never
+taken. No other case has such commands.
 
 Runs
 ----
@@ -81,8 +101,9 @@ Runs
      - wedge sub-blocks with mask words paused at every word position and a long pause
        inside the mask that follows the one in use
    * - ``limits``
-     - ``limits``
-     - steps 64 and 2048 in both directions, every illegal field and its error bit
+     - ``limits``, then ``order`` after a core reset
+     - steps 64 and 2048 in both directions, every illegal field and its error bit, and the
+       ``ORDER`` deadlock
    * - ``resets``
      - ``modes8``
      - each reset alone in mid-traffic, both together, at the minimum length, in each cycle
