@@ -110,6 +110,14 @@ single-reference sub-block keeps the same cycle slots, and those of reference 1 
 A sub-block needs its command, each window that it reads, and in wedge mode its mask,
 complete before its first period. Its halves are released after its last period.
 
+The sequencer registers each slot's SRAM address one cycle before R0, so it decides a
+period at the end of cycle 14 of the period before. While no sub-block runs it decides in
+every cycle, and a sub-block whose inputs are complete starts in the next one. The first
+period of a sub-block filters row 0 of each reference that it reads and runs no output row.
+The sub-block takes its halves and its mask slot when it starts. Its halves are released at
+the decision that ends its last period, when its last read has been issued, so a west word
+for such a half can be written from the next cycle on.
+
 Pipeline
 --------
 
@@ -166,6 +174,22 @@ the RTL checks the depth for every beat, and another that the output buffer neve
 three beats. We add no stage to buy timing in any case, because the segment and the vertical
 taps fan out to every lane from one register.
 
+The other reads of a pair are timed from its reference 1 slot:
+
+- The wedge weights of pairs m = 0 and 2 are read from the mask buffer with the address
+  registered in V1, read in V2 and registered in V3. The word holds four weights, and B1
+  takes two of them, the second two in the next pair's B1. The read takes the macro's port
+  in V2, and a mask write to that macro waits one cycle. A slot is free again once its
+  word 63 has been read.
+- The chroma mask is read in V3 and written in B2.
+- O1 keeps the samples of pair m = 0 or 2 and completes the beat with pair m = 1 or 3. The
+  beat register of O2 enters the output buffer at the end of O2 unless the pipeline is
+  stalled.
+
+The depth assertion counts unstalled cycles from the first read of each pair in its period
+(reference 0) to the beat's entry into the output buffer. It allows 15, and the design
+takes 14.
+
 Stage tokens
 ~~~~~~~~~~~~
 
@@ -174,27 +198,280 @@ pair, the window slot to write, the vertical row's window base and phase, the ou
 and the command's mode, weights, sign, plane, quadrant and bit depth. Datapath modules hold
 no control state of their own beyond the registers of their stages.
 
-Datapath module contracts
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The token registers R0 to O2 belong to ``pipe_ctrl`` and run on the free clock. They move
+on every cycle without a stall and hold during one, as the sequencer does, and a token's
+fields are loaded only while it or the one before it is valid. Each token has three work
+bits for its slot: ``h`` (SRAM read, horizontal lanes, window write), ``v`` (window read,
+vertical lanes) and ``b`` (blend of the pair, on the reference 1 slot). The datapath takes
+its enables and control inputs from the token of its stage. Each root gate is enabled by the
+stages below, and by any cycle while the core is in reset:
 
 .. list-table::
    :header-rows: 1
 
-   * - module
-     - inputs
-     - output and latency
-   * - ``hfilter_lane``
-     - 240-bit segment, offset 0 to 16, phase, filter
-     - signed 16-bit intermediate sample, three registers (H1, H2, H3)
-   * - ``vfilter_lane``
-     - eight signed 16-bit taps, phase, filter, compound flag
-     - signed prediction: ``Round2(sum, 7)`` in compound modes, ``Round2(sum, 11)``
-       otherwise; two registers (V2, V3), taps registered by ``vwindow`` (V1)
-   * - ``blend``
-     - two predictions of reference 0 and two of reference 1, mode, weights, sign, bit
-       depth, two mask weights
-     - two clipped samples and, for a luma difference-weighted pair, the two computed
-       weights; registers B1 and B2
+   * - gate
+     - units
+     - enabled for
+   * - ``u_gate_ref``
+     - ``ref_buffer`` (pin registers, SRAMs, segment registers)
+     - a read issued for R0, a west word that can be written, an operation in the pin
+       registers, ``h`` in R1
+   * - ``u_gate_hlane``
+     - ``position``, ``hfilter_lane``
+     - a sequencer decision that starts a sub-block or advances its rows, ``h`` in R1, H1
+       or H2
+   * - ``u_gate_window``
+     - ``vwindow``
+     - ``h`` in H3, ``v`` in V1
+   * - ``u_gate_vlane``
+     - ``vfilter_lane``
+     - ``v`` in V1, V2 or V3
+   * - ``u_gate_blend``
+     - ``blend``, ``chroma_mask``, ``mask_buffer`` macros and pin registers, the
+       reference 0 hold
+     - a mask write or read, an operation in the mask pin registers, the mask word and
+       chroma mask reads of V3, ``v`` or ``b`` in B1, ``b`` in B2
+   * - ``u_gate_output``
+     - beat packing in ``pred_out``
+     - ``b`` in O1
+
+Datapath module contracts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles below count from the SRAM read of the slot (R0 = 0), as in the pipeline table. For
+``blend`` and ``chroma_mask`` they count from the read of the pair's reference 1 slot. Every
+input comes from a register (the segment register, a token register of the control or a
+register of another datapath module) and is used in the cycle given. Every register of these
+modules has an enable, driven from the valid bit of the token in its stage, and holds while
+it is 0, so idle slots do not toggle the lanes. None has a reset, and none has a stall input,
+because a stall stops ``clk`` at the unit's root gate.
+
+The filter code is that of ``filter_x`` and ``filter_y``, and 3 is taken as regular. Every
+AV1 coefficient is even, so the lanes multiply by half of each coefficient in radix-4 Booth
+rows and round by one bit less.
+
+.. list-table:: ``hfilter_lane`` (one per lane)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``h1_valid``
+     - in
+     - 1
+     - 2 (H1)
+     - loads the tap and coefficient registers
+   * - ``segment``
+     - in
+     - 240
+     - 2
+     - segment register of the served reference, sample j in bits 10j+9:10j
+   * - ``offset``
+     - in
+     - 5
+     - 2
+     - segment sample of tap 0, 0 to 16 (an assertion checks the range)
+   * - ``phase``, ``filter``
+     - in
+     - 4, 2
+     - 2
+     - horizontal phase of the lane's column, ``filter_x``
+   * - ``h2_valid``
+     - in
+     - 1
+     - 3 (H2)
+     - loads the carry-save registers
+   * - ``sample``
+     - out
+     - 16, signed
+     - 4 (H3)
+     - ``Round2(sum, 3)``, combinational from the H2 registers
+
+The H3 register of the horizontal lanes is the window itself. ``sample`` is written into
+``vwindow`` at the end of cycle 4, so the vertical read of the same slot in cycle 5 sees it.
+
+.. list-table:: ``vwindow``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``wr_en``, ``wr_ref``, ``wr_slot``, ``wr_pair``
+     - in
+     - 1, 1, 3, 3
+     - 4 (H3)
+     - writes lane k's sample into column ``2*wr_pair + k`` of row slot ``wr_slot``
+       (window row modulo 8) of reference ``wr_ref``, and no other flop
+   * - ``wr_data[LANES]``
+     - in
+     - 16, signed
+     - 4
+     - the lanes' ``sample`` outputs
+   * - ``rd_en``, ``rd_ref``, ``rd_base``, ``rd_pair``
+     - in
+     - 1, 1, 3, 3
+     - 5 (V1)
+     - tap t of lane k is slot ``(rd_base + t) % 8``, column ``2*rd_pair + k``
+   * - ``taps[LANES][8]``
+     - out
+     - 16, signed
+     - 6 (V2)
+     - registered at the end of cycle 5, held while ``rd_en`` is 0
+
+A read of a flop that is written in the same cycle returns the old value.
+
+.. list-table:: ``vfilter_lane`` (one per lane)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``v1_valid``
+     - in
+     - 1
+     - 5 (V1)
+     - loads the coefficient and compound registers
+   * - ``phase``, ``filter``, ``compound``
+     - in
+     - 4, 2, 1
+     - 5
+     - vertical phase of the slot's reference, ``filter_y``, 1 when ``mode`` is not 0
+   * - ``taps[8]``
+     - in
+     - 16, signed
+     - 6 (V2)
+     - the lane's taps from ``vwindow``
+   * - ``v2_valid``
+     - in
+     - 1
+     - 6
+     - loads the carry-save registers
+   * - ``v3_valid``
+     - in
+     - 1
+     - 7 (V3)
+     - loads ``pred``
+   * - ``pred``
+     - out
+     - 17, signed
+     - 8 (B1)
+     - ``Round2(sum, 7)`` when ``compound`` is 1, else ``Round2(sum, 11)``
+
+The vertical phase and filter are taken in V1, a cycle ahead of the taps, so that the
+coefficient table is registered and not in series with the V2 product tree.
+
+The blend runs once for each column pair, in B1 of the pair's reference 1 slot, also in a
+single-reference sub-block. Reference 0's predictions of the pair leave the vertical lanes a
+cycle earlier. The top holds them in a register of ``LANES`` x 17 bits, loaded from the
+lanes' ``pred`` in B1 of the reference 0 slot, and drives it to ``p0``. ``p1`` is the lanes'
+``pred`` itself. In mode 0 ``p1`` is not read.
+
+.. list-table:: ``blend``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``b1_valid``
+     - in
+     - 1
+     - 8 (B1)
+     - loads the weight and operand registers
+   * - ``p0[LANES]``, ``p1[LANES]``
+     - in
+     - 17, signed
+     - 8
+     - predictions of columns c and c+1 from reference 0 and reference 1
+   * - ``mode``
+     - in
+     - 3
+     - 8
+     - 0 single, 1 average, 2 distance, 3 wedge, 4 difference-weighted; 5 to 7 are
+       taken as average
+   * - ``weight0``, ``weight1``, ``mask_sign``, ``depth10``, ``chroma``
+     - in
+     - 4, 4, 1, 1, 1
+     - 8
+     - command fields and bit depth; ``chroma`` is 1 when ``plane`` is not 0
+   * - ``mask_w[LANES]``
+     - in
+     - 7
+     - 8
+     - wedge weights from the mask buffer, or in a chroma difference-weighted sub-block the
+       weights from ``chroma_mask``, 0 to 64
+   * - ``b2_valid``
+     - in
+     - 1
+     - 9 (B2)
+     - loads ``out``
+   * - ``dw_m[LANES]``
+     - out
+     - 7
+     - 9
+     - weight of ``p0`` in modes 3 and 4, after ``mask_sign``; in a luma
+       difference-weighted sub-block it is written into ``chroma_mask``
+   * - ``out[LANES]``
+     - out
+     - 10
+     - 10 (O1)
+     - clipped samples, below 256 at 8 bits
+
+On an even luma row ``chroma_mask`` keeps the pair sum ``m0 + m1`` as the partial sum of
+pair ``wr_pair``. On an odd row R it writes ``Round2(partial + m0 + m1, 2)`` into row
+``8*quadrant[1] + R/2`` and column ``8*quadrant[0] + wr_pair`` of the 16x16 chroma mask.
+A read of an entry that is written in the same cycle returns the old value.
+
+.. list-table:: ``chroma_mask``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``wr_en``
+     - in
+     - 1
+     - 9 (B2)
+     - a pair of a luma difference-weighted sub-block
+   * - ``quadrant``, ``wr_row``, ``wr_pair``
+     - in
+     - 2, 4, 3
+     - 9
+     - the command's ``quadrant``, output row, pair ``4g + m`` (luma columns
+       ``2*wr_pair`` and ``2*wr_pair + 1``)
+   * - ``wr_m[2]``
+     - in
+     - 7
+     - 9
+     - ``blend``'s ``dw_m``
+   * - ``rd_en``, ``rd_row``, ``rd_pair``
+     - in
+     - 1, 4, 3
+     - 7 (V3)
+     - chroma output row and pair ``4g + m``
+   * - ``rd_m[2]``
+     - out
+     - 7
+     - 8 (B1)
+     - weights of columns ``2*rd_pair`` and ``2*rd_pair + 1``, held while ``rd_en`` is 0
+
+We size every word for any input, not only for natural pictures. With 10-bit samples the
+sharp filter of phase 8 gives horizontal sums from -57,288 to 188,232, so the intermediate
+samples lie from -7,161 to 23,529 and fit 16 bits. The vertical lanes are sized for any
+16-bit taps. Their half-coefficient sum stays within 3,932,132 in magnitude (23 bits), so a
+prediction stays within 61,440 after ``InterRound1`` = 7 and within 3,840 after 11, and 17
+bits hold it. From the window's real range the compound predictions lie from -20,588 to
+36,956. The blend forms ``a*x + b*y`` with ``a + b`` at most 120 and ``|x|, |y|`` below
+2^16, which 24 bits hold.
 
 Clocks, resets and gating
 -------------------------
@@ -243,3 +520,193 @@ Modes
 Every flip-flop is a scan flip-flop in one of 16 chains whose lengths differ by at most
 one. A chain that passes from one clock to the other has a lockup latch, and no chain ends
 on the first stage of a synchronizer. Clock gates take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The block is a rectangle whose long edges face west and east, because the reference
+write port (268 pins) and the prediction port sit on those edges. The four reference
+buffers form a 2x2 array at the west edge and the mask buffers stand in the north-east
+corner, below the mask port. The logic fills the rest, and the datapath runs from the
+reference array eastwards to the prediction port.
+
+Core size
+~~~~~~~~~
+
+The core is sized for 54% utilization, counting standard cells and macros over the core
+area. The cell area is that of the scan-inserted netlist: every plain flop counts at the
+area of the scan flop that replaces it. The height is at least what two reference rows
+need, ``2 * 84 + 2 * 1.08 + 14`` = 184.16 um (two macros, their halos, and a band of rows
+at least 14 um high between them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, scan flops counted (first synthesis)
+     - 6,268 um2
+   * - macros, ``4 * 16.72 * 84 + 2 * 8.36 * 42``
+     - 6,320 um2
+   * - core area at 54%
+     - 23,312 um2
+   * - core, height over width 1.5, on the row and site grid
+     - 124.69 x 187.11 um (693 rows of 2,309 sites)
+   * - die, with a 2.16 um margin on each side
+     - 129.01 x 191.43 um
+
+The flow recomputes the core from the netlist it reads, so the figures follow the RTL
+until the outline is frozen. Taps take about 0.5% of the core on top of the 54%, and a
+first placement with its repairs came to 55.6%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+     - pins face
+   * - reference 0, low and high half
+     - south row, west and east column, on the core's south edge
+     - MY (west column), R0 (east column)
+     - the channel between the columns
+   * - reference 1, low and high half
+     - north row, west and east column, on the core's north edge
+     - MY (west column), R0 (east column)
+     - the channel between the columns
+   * - mask buffers 0 and 1
+     - stacked on the core's east edge, buffer 0 in the north-east corner
+     - R0
+     - west, into the core
+
+All SRAM pins are on one edge on M4. The west column is mirrored so that all four macros
+turn their pins to one channel of 16.5 um between the columns. The channel has rows, so
+that the registers beside the macro pins and the hold buffers that the SRAM inputs need
+can stand there.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+- Every macro has a halo of 1.08 um (four rows). It has no rows, and a placement blockage
+  covers it, so the global placement also stays out.
+- A row piece narrower than 14 um is dropped, because taps are not placed in it and no
+  cell there would meet the tap rule. The channel keeps 14.3 um of rows between its
+  halos, and the band between the reference rows keeps about 17 um.
+- Tap cells are placed at a distance of 25 um, and each row ends in a tap cell on both
+  sides. The early sign-off run found every cell within the kit's 30 um of a tap.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+The units' root clock gates (``u_gate_*``) are held in a region of 10.8 x 10.8 um at the
+centre of the core, near the clock root, for the stall budget of Clocks, resets and
+gating. The stall flop sits at the east edge, about half the core width (62 um) away.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - place
+   * - west
+     - ``ref_*``
+     - M4 and M6, alternating
+     - evenly along the whole edge
+   * - north
+     - ``cmd_*``
+     - M5, M7
+     - above the control, from 35% of the width to the mask buffers
+   * - north
+     - ``mask_*``
+     - M5, M7
+     - above the mask buffers
+   * - east
+     - ``pred_*``
+     - M4, M6
+     - a 40 um span at mid-height
+   * - south
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_*``
+     - M5, M7
+     - ``clk`` at the middle, the others where the placer finds them shortest
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 (M1 holds the cell pins), and M8 and M9 carry only the
+power grid.
+
+Scan chains
+~~~~~~~~~~~
+
+Flops are swapped for their scan twins after the floorplan (``DFFHQNx*`` to
+``SDFHx*``, which keep ``QN``), and the chains are stitched by location after a first
+global placement. The flops of ``clk`` and then those of ``hclk`` are taken in a snake
+over bands of 10.8 um, and cut into 16 chains whose lengths differ by at most one. A chain
+whose tail would be the first stage of a synchronizer swaps it with the nearest flop
+before it. Where a chain passes from ``clk`` to ``hclk`` a lockup latch (``DLLx1``)
+clocked by the launching clock is inserted. ``scan_in[i]`` feeds the head of chain i, and
+its tail reaches ``scan_out[i]`` through an AND gate with ``scan_mode``. Each flop passes
+``QN`` on, so a chain inverts its data once per flop. ``scan_en`` and ``scan_mode`` get
+buffer trees. The chain definition is written with the database as ``scan_chains.txt``.
+The first synthesis gave 10,499 flops, 656 or 657 a chain, and one lockup latch.
+
+Power grid
+----------
+
+The grid is one mesh for ``VDD`` and ``VSS``. Its straps thin out towards M7, and a wide
+mesh on M8 and M9 spreads the current. The M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.27 (every row edge)
+   * - M5
+     - vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical straps
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical mesh, supply pins
+     - 1.6
+     - 21.6
+
+- The SRAMs' supply pins are M4 bars across each macro. A macro grid adds M5 straps at a
+  pitch of 2.16 um over every macro, so the narrow mask buffers are reached too, and joins
+  them to the M4 bars and to the core's M6 straps.
+- The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those between M8 and
+  M9 one of 0.114 um, because the default via arrays break the via spacing rules there.
+- The platform gives M8 and M9 no resistance. A step that analyses the drop sets them to
+  the extraction rules' values (8.4e-3 and 8.9e-3 per um).
+
+We estimated the static drop on a first placement with the router's analysis, fed at the
+M9 straps, at the slow corner with a uniform switching activity of 0.2 and the macros'
+Liberty power (45.7 mW in all). Away from the root clock gates the worst drop was 4.2%, at
+the mask buffers' supply pins. Their Liberty view draws 3.2 mW each there, four times the
+specification's 0.8 mW for the analysis. The root gates read 9.9%, because before the clock tree each of them drives all
+the clock pins of its unit. These figures are estimates: the drop is judged at sign-off on
+the routed layout with the workload's activity, against the specification's 3% per rail.
