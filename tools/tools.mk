@@ -1,0 +1,104 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# LIBRARIES
+# Threshold flavours that synthesis may use: L (LVT), R (RVT), SL (SLVT). SLVT buys the
+# last picoseconds of the datapath, within the specification's limit of 28% of cells.
+SYNTH_VTS ?= L SL
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+# The layout may resize into any flavour, so equivalence reads all three.
+CHECK_LIBS := $(foreach vt,L R SL,$(call vt_libs,$(vt))) $(MACRO_LIBS)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp file
+# holds one hash over the inputs and the tool's version, and is rewritten only when that
+# hash differs. A missing input stops make.
+FORCE:
+define write_stamp
+	@mkdir -p $(dir $@)
+	@hash=$$( { cat $(filter-out FORCE,$^); printf '%s\n' $(2); } | sha256sum | cut -c1-64 ); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo "$$hash" > $@; echo "$(1): inputs changed"; fi
+endef
+
+GATESYN_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
+LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -1)
+
+# SYNTHESIS
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+
+$(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp,synth,"$(GATESYN_VERSION)" "$(SYNTH_VTS)")
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	@mkdir -p $(BUILD)/logs
+	BUILD=$(BUILD_ABS) DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_VTS="$(SYNTH_VTS)" \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(BUILD)/logs/synth.log
+	@test -s $@
+	@grep -h 'FLOW-040' $(BUILD)/logs/synth.log
+
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+# LAYOUT STAGES
+# Each stage is an OpenROAD script under flow/ that the router runs. The scripts read
+# the previous stage's database from BUILD and save their own there.
+STAGE_ENV = BUILD=$(BUILD_ABS) NETLIST=$(BUILD_ABS)/synth.v \
+	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HOOK_DIR=$(abspath tools/hooks)
+# Stage scripts source each other and read flow/config.mk, so every stage hashes them all.
+FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk) $(SDC_FUNC) $(SDC_SHIFT)
+
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS,DATABASE)
+define layout_stage
+$(BUILD)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_FILES) $(wildcard tools/hooks/*.tcl) FORCE
+	$$(call write_stamp,$(1),"$$(LAYPNR_VERSION)")
+
+$(BUILD)/$(4).odb: $(BUILD)/$(1).sha
+	@mkdir -p $(BUILD)/logs
+	$(STAGE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(4).log
+	@test -s $$@ && test -s $(BUILD)/$(4).def
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(4).odb
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(BUILD)/synth.v,1_floorplan))
+$(eval $(call layout_stage,scan,scan,$(BUILD)/1_floorplan.odb,2_scan))
+$(eval $(call layout_stage,gpl,global_place,$(BUILD)/2_scan.odb,3_gpl))
+$(eval $(call layout_stage,place,place,$(BUILD)/3_gpl.odb,3_place))
+
+# The global placement also writes its netlist, for the equivalence check.
+$(BUILD)/3_gpl.v: $(BUILD)/3_gpl.odb
+	@test -s $@
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its working folder,
+# so it runs in the real folder with its inputs in in/. The scan outputs are taken off
+# both designs, and scan_en and scan_mode are held at 0.
+EQ_NETLIST ?= $(BUILD)/synth.v
+EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
+EQ_BUDGET ?= 3600
+EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck/$(EQ_NAME)
+comma := ,
+EQ_LIB_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(CHECK_LIBS),'$(lib)'))
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(CHECK_LIBS)) --ignore-assertions \
+		--remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings \
+		$(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
+	python3 tools/eqcheck/drop_ports.py $(DESIGN_TOP) $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(BUILD_ABS)/synth_stages $(EQ_DIR)/in/st
+	sed -e "s|@TOP@|$(DESIGN_TOP)|g" -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" \
+		-e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -h 'Verdict' run.log; echo "eqcheck $(EQ_NAME): exit $$status"; exit $$status
