@@ -545,19 +545,20 @@ at least 14 um high between them).
    * - item
      - value
    * - standard cells, scan flops counted (first synthesis)
-     - 6,268 um2
+     - 6,211 um2
    * - macros, ``4 * 16.72 * 84 + 2 * 8.36 * 42``
      - 6,320 um2
    * - core area at 54%
-     - 23,312 um2
+     - 23,205 um2
    * - core, height over width 1.5, on the row and site grid
-     - 124.69 x 187.11 um (693 rows of 2,309 sites)
+     - 124.42 x 186.57 um (691 rows of 2,304 sites)
    * - die, with a 2.16 um margin on each side
-     - 129.01 x 191.43 um
+     - 128.74 x 190.89 um
 
 The flow recomputes the core from the netlist it reads, so the figures follow the RTL
-until the outline is frozen. Taps take about 0.5% of the core on top of the 54%, and a
-first placement with its repairs came to 55.6%.
+until the outline is frozen, and ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the flow settings
+then hold it. Taps take about 0.4% of the core on top of the 54%, and the first placement
+with its repairs came to 55.2%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -594,7 +595,7 @@ Keep-outs and taps
   covers it, so the global placement also stays out.
 - A row piece narrower than 14 um is dropped, because taps are not placed in it and no
   cell there would meet the tap rule. The channel keeps 14.3 um of rows between its
-  halos, and the band between the reference rows keeps about 17 um.
+  halos, and the band between the reference rows keeps about 16 um.
 - Tap cells are placed at a distance of 25 um, and each row ends in a tap cell on both
   sides. The early sign-off run found every cell within the kit's 30 um of a tap.
 
@@ -655,7 +656,9 @@ clocked by the launching clock is inserted. ``scan_in[i]`` feeds the head of cha
 its tail reaches ``scan_out[i]`` through an AND gate with ``scan_mode``. Each flop passes
 ``QN`` on, so a chain inverts its data once per flop. ``scan_en`` and ``scan_mode`` get
 buffer trees. The chain definition is written with the database as ``scan_chains.txt``.
-The first synthesis gave 10,499 flops, 656 or 657 a chain, and one lockup latch.
+The first synthesis gave 10,512 flops, 657 a chain, and one lockup latch. Clock gates that
+synthesis inferred come with their test enable tied low, and the scan step joins it to
+``scan_en``.
 
 Power grid
 ----------
@@ -705,7 +708,7 @@ mesh on M8 and M9 spreads the current. The M9 straps are the block's supply pins
 
 We estimated the static drop on a first placement with the router's analysis, fed at the
 M9 straps, at the slow corner with a uniform switching activity of 0.2 and the macros'
-Liberty power (45.7 mW in all). Away from the root clock gates the worst drop was 4.2%, at
+Liberty power (45.0 mW in all). Away from the root clock gates the worst drop was 4.2%, at
 the mask buffers' supply pins. Their Liberty view draws 3.2 mW each there, four times the
 specification's 0.8 mW for the analysis. The root gates read 9.9%, because before the clock tree each of them drives all
 the clock pins of its unit. These figures are estimates: the drop is judged at sign-off on
