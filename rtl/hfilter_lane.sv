@@ -35,6 +35,12 @@ module hfilter_lane
   logic [TREE_ROWS-1:0][SUM_BITS-1:0] leaves;
   logic [7:0]                         last_negative;
 
+  // Offsets above 16 never come (see the assertion below). The zero padding keeps the
+  // select of every offset inside the vector, so no select reads an undefined bit.
+  logic [399:0] reach;
+
+  assign reach = {160'd0, segment};
+
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
     localparam int BITS = TAP_BITS[tap];
     localparam int DIGITS = BOOTH_DIGITS[tap];
@@ -44,7 +50,7 @@ module hfilter_lane
 
     always_ff @(posedge clk) begin
       if (h1_valid) begin
-        sample_q <= segment[10 * (offset + tap) +: 10];
+        sample_q <= reach[10 * (offset + tap) +: 10];
         coefficient_q <= BITS'(half_coefficient(filter, phase, tap));
       end
     end

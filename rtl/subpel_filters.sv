@@ -66,9 +66,11 @@ package subpel_filters;
     input logic [3:0] phase,
     input logic [2:0] tap
   );
-    logic [1:0] row;
-    row = (filter == 2'd3) ? 2'd0 : filter;
-    return COEFFICIENTS[row][phase][tap][8:1];
+    case (filter)
+      2'd1: return COEFFICIENTS[1][phase][tap][8:1];
+      2'd2: return COEFFICIENTS[2][phase][tap][8:1];
+      default: return COEFFICIENTS[0][phase][tap][8:1];
+    endcase
   endfunction
 
   // SIZES OF THE PRODUCT TREES
