@@ -466,8 +466,9 @@ The AHB side keeps working during a core reset: ``STATUS.CORE_READY`` reads 0, a
 ``hresetn`` is used directly as the reset of the ``hclk`` domain, because an AHB slave
 cannot refuse an address phase in the first cycle after reset. ``hreadyout`` is 1 during
 the reset. A fabric reset alone does not stop the core: accepted commands finish with
-their settings. The core sees the reset through a synchronizer, stops accepting commands,
-and waits for the settings that the fabric side sends again after it.
+their settings. The core sees the reset through a register on ``hclk`` and a synchronizer,
+so ``cmd_ready`` is 0 at the latest 8 ``clk`` cycles after ``hresetn`` falls, and the core
+waits for the settings that the fabric side sends again after the reset.
 
 After the reset of either domain the fabric side sends its ``CTRL`` value to the core
 once, and ``cmd_ready`` stays 0 until that transfer has ended. Since ``ENABLE`` resets to

@@ -46,10 +46,18 @@ module reg_block (
   // RESET LEVELS ACROSS DOMAINS
   // Neither synchronizer has a reset, so each side always sees the other's
   // present reset level, also while it is in reset itself.
+  // hresetn is registered on hclk before it crosses. The port carries the AHB input
+  // budget on hclk, which leaves no time for a direct path into a clk flop.
+  logic hresetn_q;
+
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
   sync_2ff u_hresetn_sync (
     .clk(clk),
     .rst(1'b0),
-    .d(hresetn),
+    .d(hresetn_q),
     .q(hresetn_seen)
   );
 

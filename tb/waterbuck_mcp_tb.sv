@@ -1825,7 +1825,7 @@ module waterbuck_mcp_tb;
           wait (hresetn === 1'b0);
         else
           wait (rst_n === 1'b0);
-        repeat (5) @(negedge clk);
+        repeat (8) @(negedge clk);
         cmd_ready_forbidden = 1'b1;
       end
     join
