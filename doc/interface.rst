@@ -473,7 +473,10 @@ waits for the settings that the fabric side sends again after the reset.
 After the reset of either domain the fabric side sends its ``CTRL`` value to the core
 once, and ``cmd_ready`` stays 0 until that transfer has ended. Since ``ENABLE`` resets to
 0, software writes ``CTRL`` to start the block. An access in the first ``hclk`` cycle
-after ``hresetn`` rises is served normally.
+after ``hresetn`` rises is served normally. The copies of core state (``STATUS`` bits 1 to
+4, ``ERROR``, ``ERROR_POS`` and ``COUNT``) read 0 in that cycle, and show the core's state
+from the next status transfer on. Clears of ``ERROR`` that are still waiting to be sent are
+dropped by a fabric reset.
 
 Test
 ----
