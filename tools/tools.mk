@@ -74,6 +74,9 @@ $(eval $(call layout_stage,floorplan,floorplan,$(BUILD)/synth.v,1_floorplan))
 $(eval $(call layout_stage,scan,scan,$(BUILD)/1_floorplan.odb,2_scan))
 $(eval $(call layout_stage,gpl,global_place,$(BUILD)/2_scan.odb,3_gpl))
 $(eval $(call layout_stage,place,place,$(BUILD)/3_gpl.odb,3_place))
+$(eval $(call layout_stage,cts,cts,$(BUILD)/3_place.odb,4_cts))
+$(eval $(call layout_stage,route,route,$(BUILD)/4_cts.odb,5_route))
+$(eval $(call layout_stage,final,finish,$(BUILD)/5_route.odb,6_final))
 
 # The global placement also writes its netlist, for the equivalence check.
 $(BUILD)/3_gpl.v: $(BUILD)/3_gpl.odb
@@ -102,3 +105,28 @@ equiv: $(EQ_NETLIST)
 		-e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log; echo "eqcheck $(EQ_NAME): exit $$status"; exit $$status
+
+# GDS
+# The final DEF is merged with the cells' layouts by KLayout's Python module.
+PYTHON_EXE ?= /opt/eda/bin/python
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@ --platform $(PLATFORM_DIR) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
+	@test -s $@
+
+.PHONY: gds clocks
+gds: $(BUILD)/6_final.gds
+
+# Insertion delay and skew of each clock at every mode and corner, on the extracted layout.
+clocks: $(BUILD)/6_final.odb
+	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS)
+
+# SIGN-OFF RUN
+# The whole sign-off command on the final GDS, in a folder of its own, then the project's own
+# clock report. Both run, and either one failing fails the target.
+SIGNOFF_OUT ?= build/signoff_full
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
+	exit $$status

@@ -1,0 +1,5 @@
+# REPAIR ON EXTRACTED WIRES
+# Setup and hold are repaired again on the routed wires at both corners, and the nets that
+# the repair touched are routed anew.
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
