@@ -54,12 +54,11 @@ floorplan-check: $(PLACED_ODB)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # SIGN-OFF
-.PHONY: early signoff ci
+.PHONY: early ci
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
-
 ci:
 	bash .ci/run
+
+include mk/checks.mk

@@ -77,6 +77,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
 # launching clock holds the bit for half a cycle.
 set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
 set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+set port_buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain scan_in scan_out flops lockups, then one element a line: instance clock kind"
@@ -142,8 +143,17 @@ for {set c 0} {$c < $chain_count} {incr c} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $tail_net
   [$gate findITerm B] connect $scan_mode
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$c"]
+  [$gate findITerm Y] connect $gated_net
+
+  # The port repair skips these outputs, since case analysis makes them constant in the
+  # functional mode, so each gets its own buffer here.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$c"]
+  $buffer setLocation [lindex $origin 0] [lindex $origin 1]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
   set out_net [odb::dbNet_create $block "scan_out_$c"]
-  [$gate findITerm Y] connect $out_net
+  [$buffer findITerm Y] connect $out_net
   $port connect $out_net
 
   puts $chain_file "chain $c scan_in\[$c\] scan_out\[$c\] [llength $chain] [expr {[llength $elements] - [llength $chain]}]"
