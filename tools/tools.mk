@@ -122,11 +122,49 @@ clocks: $(BUILD)/6_final.odb
 
 # SIGN-OFF RUN
 # The whole sign-off command on the final GDS, in a folder of its own, then the project's own
-# clock report. Both run, and either one failing fails the target.
+# clock report and checks. All run, and any one failing fails the target.
 SIGNOFF_OUT ?= build/signoff_full
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
+	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session of its own, and the slow session also
+# writes the abstract, the netlist and the constraints of both modes. VIEWS_SOURCE names
+# the build whose final database the views are cut from.
+VIEWS_SOURCE ?= $(BUILD)
+VIEWS_DIR = $(BUILD)/views
+VIEW_INPUTS = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEW_ENV = BUILD=$(BUILD_ABS) FINAL_DIR=$(abspath $(VIEWS_SOURCE)) \
+	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+SLOW_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),_ss.lib .lef .v _func.sdc _shift.sdc)
+
+$(SLOW_VIEWS) &: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/logs
+	$(VIEW_ENV) VIEW_CORNER=SS $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	@for view in $(SLOW_VIEWS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/logs
+	$(VIEW_ENV) VIEW_CORNER=FF $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+	@test -s $@
+
+# The parasitics, the layout and the chain definition go out as the flow wrote them.
+$(VIEWS_DIR)/$(DESIGN_TOP).spef: $(VIEWS_SOURCE)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_SOURCE)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt: $(VIEWS_SOURCE)/scan_chains.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: views
+views: $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
+	$(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.spef .gds _scan_chains.txt)
