@@ -118,13 +118,11 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--limit-ps", type=float, default=30.0,
-                        help="largest distance of a port register from the mean arrival (default 30)")
     args = parser.parse_args()
 
     header = f"{'mode':6} {'corner':6} {'clock':5} {'pins':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} {'ports':>6} {'port lo':>8} {'port hi':>8}"
     print(header)
-    failed = []
+    # A report only: the sign-off command's clock check judges the port registers' spread.
     for mode in MODES:
         for corner in CORNERS:
             for clock, rows in sorted(run_session(args, mode, corner).items()):
@@ -136,13 +134,6 @@ def main():
                 high = max((row[2] - mean for row in ports), default=0.0)
                 print(f"{mode:6} {corner:6} {clock:5} {len(rows):6d} {min(early):7.1f} {mean:7.1f} {max(late):7.1f} "
                       f"{max(late) - min(early):6.1f} {len(ports):6d} {low:8.1f} {high:8.1f}")
-                if max(-low, high) > args.limit_ps:
-                    worst = max(ports, key=lambda row: max(mean - row[1], row[2] - mean))
-                    failed.append(f"{mode} {corner} {clock}: port register {worst[3]} at {worst[1]:.1f} to {worst[2]:.1f} ps, "
-                                  f"mean {mean:.1f} ps")
-    for line in failed:
-        print(f"FAIL {line}")
-    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

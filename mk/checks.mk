@@ -1,0 +1,65 @@
+# OWN CHECKS
+# They judge the flow's last netlist and layout unless CHECK_NETLIST and CHECK_DEF
+# name others.
+CHECK_DIR ?= build/checks
+final_of = $(firstword $(wildcard $(BUILD)/final.$(1) $(BUILD)/6_final.$(1)) $(BUILD)/3_place.$(1))
+CHECK_NETLIST ?= $(call final_of,v)
+CHECK_DEF ?= $(call final_of,def)
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+# Power reads the final layout's extracted parasitics, and estimates them from
+# placement before there is one.
+CHECK_SPEF ?= $(if $(filter %final.def,$(CHECK_DEF)),$(firstword $(wildcard $(basename $(CHECK_DEF)).spef)))
+
+.PHONY: own-checks scan-shift xcheck slvt-share idle-ratio cell-models
+own-checks:
+	@status=0; for target in scan-shift xcheck slvt-share idle-ratio; do \
+		echo "=== $$target"; $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+# CELL MODELS
+# Verilator cannot read the kit's cell models, so two-state models of the typical
+# Liberty views are built here. The clock gates are modelled in the testbench folder.
+CELL_MODELS := $(CHECK_DIR)/cells/cells.v
+TT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))))
+SIM_MODELS := $(CELL_MODELS) tb/scan_clock_gates.sv $(MACRO_MODELS)
+
+$(CELL_MODELS): $(TT_LIBS)
+	@mkdir -p $(dir $@)
+	@test $(words $(TT_LIBS)) -eq 15 || { echo "typical Liberty views missing: $(TT_LIBS)"; exit 1; }
+	@echo "cell models from $(words $(TT_LIBS)) typical Liberty views: $@"
+	@yosys -q -l $(dir $@)yosys.log -p "$(foreach lib,$(TT_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@"
+	@test -s $@
+
+cell-models: $(CELL_MODELS)
+
+# SCAN SHIFT
+scan-shift: $(SIM_MODELS)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--models $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift --threads $(THREADS)
+
+# FOUR-STATE CHECK
+# The RTL and the netlist run with random legal traffic after each reset. The
+# simulator's command lines stand in the tool layer.
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_BENCH := scripts/xcheck.sv
+KIT_MODELS := $(XCHECK_DIR)/kit_cells.v
+
+$(KIT_MODELS): scripts/xcheck.py
+	@mkdir -p $(dir $@)
+	python3 scripts/xcheck.py --kit-models $(PLATFORM_DIR)/verilog/stdcell $@
+
+include tools/xcheck.mk
+
+xcheck: xcheck-sim
+	python3 scripts/xcheck.py $(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log
+
+# SLVT SHARE
+slvt-share:
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+# IDLE POWER RATIO
+idle-ratio: $(SIM_MODELS)
+	python3 scripts/idle_ratio.py $(CHECK_NETLIST) --def $(CHECK_DEF) --models $(SIM_MODELS) \
+		--sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/idle_ratio --threads $(THREADS) \
+		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
