@@ -54,7 +54,8 @@ STAGE_ENV = BUILD=$(BUILD_ABS) NETLIST=$(BUILD_ABS)/synth.v \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HOOK_DIR=$(abspath tools/hooks)
 # Stage scripts source each other and read flow/config.mk, so every stage hashes them all.
-FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk) $(SDC_FUNC) $(SDC_SHIFT)
+# The views script is sourced by no stage, so a change to it reruns only the views.
+FLOW_FILES := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl flow/*.mk)) $(SDC_FUNC) $(SDC_SHIFT)
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,DATABASE)
 define layout_stage
