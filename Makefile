@@ -25,7 +25,7 @@ cases:
 	python3 model/gen_cases.py
 
 lint:
-	verilator --lint-only -Wall --top-module $(DESIGN_TOP) $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS))
+	verilator --lint-only -Wall --top-module $(DESIGN_TOP) lint/waterbuck_mcp.vlt $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) -v tb/scan_clock_gates.sv
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench

@@ -1,0 +1,8 @@
+`verilator_config
+// Bits 255:240 of a reference word carry no sample.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/waterbuck_mcp.sv" -match "*ref_data*"
+// The scan ports are joined to the chains after placement.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/waterbuck_mcp.sv" -match "*scan_mode*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/waterbuck_mcp.sv" -match "*scan_in*"
+// The position and error fields of the queue head serve the command queue, not the sequencer.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pipe_ctrl.sv" -match "*'head'*"
