@@ -72,3 +72,10 @@ reason = "held settings word, taken when the synchronized request differs from t
 scheme = "qualified"
 from = ["u_regs.u_status_cdc.snapshot"]
 reason = "held status word, captured when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_regs.*"]
+to = ["scan_out"]
+reason = "in shift mode the tester drives clk and hclk in phase at 5 ns, and a chain that ends on an hclk flop reaches scan_out, which the shift constraints time on clk"
