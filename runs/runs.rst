@@ -209,6 +209,7 @@ The project's own checks on the same layout (``make own-checks``): 16 chains shi
 no control output is unknown after either reset, SLVT is 6.31% of cells, and the idle
 standard-cell power is 1.97 mW against 20.56 mW in the workload, 9.58%.
 
-Not run on this layout: ``make signoff`` as one command from a clean checkout (the flow and
-the sign-off command were run one after the other on the same build folder), and gate-level
-runs beyond those that the sign-off command makes.
+A ``make signoff`` from a clean checkout of ``7df2017`` rebuilt ``6_final.def`` and
+``6_final.v`` byte for byte equal to be-2's (the GDS differs only in its header's date). Its
+sign-off verdict and own checks were not in when this record was written. Gate-level runs
+beyond those that the sign-off command makes were not run.
