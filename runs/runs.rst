@@ -211,5 +211,11 @@ standard-cell power is 1.97 mW against 20.56 mW in the workload, 9.58%.
 
 A ``make signoff`` from a clean checkout of ``7df2017`` rebuilt ``6_final.def`` and
 ``6_final.v`` byte for byte equal to be-2's (the GDS differs only in its header's date). Its
-sign-off verdict and own checks were not in when this record was written. Gate-level runs
+run of the sign-off command ended::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS waterbuck_mcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks had not finished when this record was written; on be-2's identical files
+they pass. Gate-level runs
 beyond those that the sign-off command makes were not run.
