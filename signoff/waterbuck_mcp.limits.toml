@@ -92,3 +92,10 @@ max = 380
 figure = "cycles_per_subblock_vstep2_at_2_lanes"
 value = "bench_cycles_per_subblock_vstep2 * bench_lanes / 2"
 max = 620
+
+# OUTLINE
+# Fixed at RTL freeze: die 128.952 x 191.43 um (core 124.632 x 187.11 um, 54.4%).
+[[goal]]
+figure = "die_area_um2"
+min = 24675
+max = 24695
