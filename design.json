@@ -12,11 +12,13 @@
     "rtl/settings_cdc.sv",
     "rtl/status_cdc.sv",
     "rtl/reg_block.sv",
+    "rtl/fifo.sv",
     "rtl/cmd_queue.sv",
     "rtl/ref_inbuf.sv",
     "rtl/ref_buffer.sv",
     "rtl/position.sv",
     "rtl/pipe_ctrl.sv",
+    "rtl/tap_sum.sv",
     "rtl/hfilter_lane.sv",
     "rtl/vwindow.sv",
     "rtl/vfilter_lane.sv",

@@ -6,3 +6,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/waterbuck_mcp.sv" -match "*scan_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/waterbuck_mcp.sv" -match "*scan_in*"
 // The position and error fields of the queue head serve the command queue, not the sequencer.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pipe_ctrl.sv" -match "*'head'*"
+// The flags that arm the assertions start at 0 by their declaration, in simulation only.
+lint_off -rule PROCASSINIT -file "*rtl/*.sv" -match "*reset_seen_q*"

@@ -3,6 +3,7 @@ module blend #(
   parameter int LANES = 2
 ) (
   input  logic               clk,
+  input  logic               rst,              // arms the assertion only
   input  logic               b1_valid,
   input  logic               b2_valid,
 
@@ -32,6 +33,18 @@ module blend #(
   always_ff @(posedge clk) begin
     if (b1_valid) begin
       depth10_q <= depth10;
+    end
+  end
+
+  // ASSERTION ARMING
+  // A random start state can drop rst at the first edge, where a disable on its current
+  // value no longer masks the checks. They take the sampled rst instead and start once an
+  // edge has seen it at 1. Only the checks read the flag, and synthesis drops it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
     end
   end
 
@@ -150,7 +163,7 @@ module blend #(
       end
     end
 
-    assert property (@(posedge clk) b1_valid && mode == SINGLE |-> p0[lane] >= -17'sd4096 && p0[lane] < 17'sd4096);
+    assert property (@(posedge clk) reset_seen_q && !rst && b1_valid && mode == SINGLE |-> p0[lane] >= -17'sd4096 && p0[lane] < 17'sd4096);
   end
 
 endmodule

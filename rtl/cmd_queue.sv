@@ -30,57 +30,28 @@ module cmd_queue
   output logic [19:0]  error_pos        // {pos_y, pos_x}
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
-
   // QUEUE
   // Commands are stored as they arrive, so that the north inputs meet only the entry
   // registers, and the field checks act on the head.
-  logic [DEPTH-1:0][128:0] entry_q;          // {depth10, command}
-  logic [PTR_BITS-1:0]     write_ptr_q;
-  logic [PTR_BITS-1:0]     read_ptr_q;
-  logic [PTR_BITS:0]       count_q;
-  logic [PTR_BITS:0]       count_next;
-  logic                    ready_q;
-  logic                    push;
-  logic [127:0]            raw;
+  logic [128:0] head_entry;   // {depth10, command}
+  logic [127:0] raw;
 
-  assign cmd_ready = ready_q;
-  assign push = cmd_valid && ready_q;
-  assign head_valid = count_q != '0;
-  assign raw = entry_q[read_ptr_q][127:0];
+  fifo #(
+    .WIDTH(129),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .accept(settings_valid && enable),
+    .in_valid(cmd_valid),
+    .in_ready(cmd_ready),
+    .in_data({depth10, cmd_data}),
+    .head_valid(head_valid),
+    .head_data(head_entry),
+    .pop(pop)
+  );
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_ptr_q] <= {depth10, cmd_data};
-    end
-  end
-
-  always_comb begin
-    count_next = count_q;
-    if (push && !pop) begin
-      count_next = count_q + 1'b1;
-    end else if (!push && pop) begin
-      count_next = count_q - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
-      count_q <= '0;
-      ready_q <= 1'b0;
-    end else begin
-      if (push) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
-      end
-      if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
-      end
-      count_q <= count_next;
-      ready_q <= settings_valid && enable && (count_next != (PTR_BITS + 1)'(DEPTH));
-    end
-  end
+  assign raw = head_entry[127:0];
 
   // FIELD CHECKS
   logic [2:0] mode_field;
@@ -127,7 +98,7 @@ module cmd_queue
     head.mask_sign = raw[123];
     head.plane = (raw[125:124] == 2'd3) ? 2'd0 : raw[125:124];
     head.quadrant = raw[127:126];
-    head.depth10 = entry_q[read_ptr_q][128];
+    head.depth10 = head_entry[128];
     head.errors = {plane_error, weight_error, mode_error, filter_error, step_error};
   end
 
@@ -173,8 +144,5 @@ module cmd_queue
       end
     end
   end
-
-  // The sequencer pops only a command that is there
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
 
 endmodule

@@ -3,6 +3,7 @@ module hfilter_lane
   import subpel_filters::*;
 (
   input  logic               clk,
+  input  logic               rst,         // arms the assertion only
   input  logic               h1_valid,
   input  logic               h2_valid,
   input  logic [239:0]       segment,     // 24 samples, sample j in bits 10j+9:10j
@@ -12,28 +13,9 @@ module hfilter_lane
   output logic signed [15:0] sample       // H3 result, registered by the window
 );
 
-  localparam int SUM_BITS = 18;  // half-coefficient sum of 10-bit samples
-  localparam int ROW_BITS = 12;  // twice a sample, signed
-  localparam int LEVELS = tree_levels(TREE_ROWS);
-
-  // Each Booth row starts at bit 2i and has its sign bit inverted in place of a sign
-  // extension. The constant row takes back the 2^(ROW_BITS-1+2i) that each inversion adds,
-  // and holds the rounding of InterRound0.
-  function automatic logic [SUM_BITS-1:0] tree_constant();
-    logic [SUM_BITS-1:0] total;
-    total = SUM_BITS'(2);
-    for (int tap = 0; tap < 8; tap++) begin
-      for (int digit = 0; digit < BOOTH_DIGITS[tap]; digit++) begin
-        total -= SUM_BITS'(1) << (ROW_BITS - 1 + 2 * digit);
-      end
-    end
-    return total;
-  endfunction
-
   // H1 TAP AND COEFFICIENT SELECT
-
-  logic [TREE_ROWS-1:0][SUM_BITS-1:0] leaves;
-  logic [7:0]                         last_negative;
+  logic [7:0][10:0] operands;
+  logic [7:0][7:0]  coefficients;
 
   // Offsets above 16 never come (see the assertion below). The zero padding keeps the
   // select of every offset inside the vector, so no select reads an undefined bit.
@@ -43,7 +25,6 @@ module hfilter_lane
 
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
     localparam int BITS = TAP_BITS[tap];
-    localparam int DIGITS = BOOTH_DIGITS[tap];
 
     logic [9:0]             sample_q;
     logic signed [BITS-1:0] coefficient_q;
@@ -55,105 +36,42 @@ module hfilter_lane
       end
     end
 
-    // H2 BOOTH ROWS
-
-    logic [2*DIGITS:0] recoded;
-    logic [DIGITS-1:0] negative;
-
-    assign recoded = {(2 * DIGITS)'(coefficient_q), 1'b0};
-
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]          triplet;
-      logic                one;
-      logic                two;
-      logic [ROW_BITS-1:0] magnitude;
-      logic [ROW_BITS-1:0] partial;
-      logic [SUM_BITS-1:0] placed;
-
-      assign triplet = recoded[2*digit +: 3];
-      assign one = triplet[1] ^ triplet[0];
-      assign two = (triplet == 3'b100) || (triplet == 3'b011);
-      assign negative[digit] = triplet[2];
-      assign magnitude = one ? {2'b00, sample_q} : (two ? {1'b0, sample_q, 1'b0} : '0);
-      assign partial = magnitude ^ {ROW_BITS{negative[digit]}};
-      assign placed = SUM_BITS'({~partial[ROW_BITS-1], partial[ROW_BITS-2:0]}) << (2 * digit);
-
-      // A negated row needs a one at its lowest bit, which goes into the free bits
-      // below the tap's next row.
-      if (digit == 0) begin : g_first
-        assign leaves[FIRST_ROW[tap]] = placed;
-      end else begin : g_next
-        assign leaves[FIRST_ROW[tap] + digit] = placed | (SUM_BITS'(negative[digit-1]) << (2 * digit - 2));
-      end
-    end
-
-    assign last_negative[tap] = negative[DIGITS-1];
+    assign operands[tap] = {1'b0, sample_q};
+    assign coefficients[tap] = 8'(coefficient_q);
   end
 
-  // Taps t and 7-t have the same digit count, so each half of the taps puts its last
-  // negation bits at distinct even places of one row. The constant row is zero there.
-  logic [SUM_BITS-1:0] low_negatives;
-  logic [SUM_BITS-1:0] high_negatives;
+  // H2 PRODUCT TREE AND H3 FINAL ADD
+  // The tree's second row carries the rounding of InterRound0.
+  logic [17:0] total;
 
-  always_comb begin
-    low_negatives = '0;
-    high_negatives = '0;
-    for (int tap = 0; tap < 4; tap++) begin
-      low_negatives[2*BOOTH_DIGITS[tap]-2] = last_negative[tap];
-      high_negatives[2*BOOTH_DIGITS[7-tap]-2] = last_negative[7-tap];
-    end
-  end
+  tap_sum #(
+    .OPERAND_BITS(11),
+    .SUM_BITS(18)
+  ) u_tap_sum (
+    .clk(clk),
+    .load(h2_valid),
+    .coefficients(coefficients),
+    .operands(operands),
+    .rounding(18'd2),
+    .total(total)
+  );
 
-  assign leaves[BOOTH_ROWS] = tree_constant() | low_negatives;
-  assign leaves[BOOTH_ROWS+1] = high_negatives;
+  // H3 INTERROUND0
+  assign sample = 16'(total >> 2);
 
-  // H2 CARRY-SAVE TREE
-
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_after(TREE_ROWS, level);
-    logic [COUNT-1:0][SUM_BITS-1:0] rows;
-
-    if (level == 0) begin : g_leaves
-      assign rows = leaves;
-    end else begin : g_compress
-      localparam int ABOVE = rows_after(TREE_ROWS, level - 1);
-      localparam int GROUPS = ABOVE / 3;
-
-      for (genvar group = 0; group < GROUPS; group++) begin : g_adder
-        logic [SUM_BITS-1:0] a;
-        logic [SUM_BITS-1:0] b;
-        logic [SUM_BITS-1:0] c;
-        logic [SUM_BITS-2:0] majority;
-
-        assign a = g_level[level-1].rows[3*group];
-        assign b = g_level[level-1].rows[3*group+1];
-        assign c = g_level[level-1].rows[3*group+2];
-        assign majority = (a[SUM_BITS-2:0] & b[SUM_BITS-2:0]) | (a[SUM_BITS-2:0] & c[SUM_BITS-2:0]) | (b[SUM_BITS-2:0] & c[SUM_BITS-2:0]);
-        assign rows[2*group] = a ^ b ^ c;
-        assign rows[2*group+1] = {majority, 1'b0};
-      end
-
-      for (genvar spare = 3 * GROUPS; spare < ABOVE; spare++) begin : g_pass
-        assign rows[spare-GROUPS] = g_level[level-1].rows[spare];
-      end
-    end
-  end
-
-  logic [SUM_BITS-1:0] sum_q;
-  logic [SUM_BITS-1:0] carry_q;
+  // ASSERTIONS
+  // A random start state can drop rst at the first edge, where a disable on its current
+  // value no longer masks the checks. They take the sampled rst instead and start once an
+  // edge has seen it at 1. Only the checks read the flag, and synthesis drops it.
+  logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (h2_valid) begin
-      sum_q <= g_level[LEVELS].rows[0];
-      carry_q <= g_level[LEVELS].rows[1];
+    if (rst) begin
+      reset_seen_q <= 1'b1;
     end
   end
 
-  // H3 FINAL ADD AND INTERROUND0
-
-  assign sample = 16'((sum_q + carry_q) >> 2);
-
   // The segment holds samples 0 to 23 only
-  assert property (@(posedge clk) h1_valid |-> offset <= 5'd16);
+  assert property (@(posedge clk) reset_seen_q && !rst && h1_valid |-> offset <= 5'd16);
 
 endmodule

@@ -16,52 +16,19 @@ module mask_inbuf #(
   input  logic        pop
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
-
-  logic [DEPTH-1:0][27:0] data_q;
-  logic [PTR_BITS-1:0]    write_ptr_q;
-  logic [PTR_BITS-1:0]    read_ptr_q;
-  logic [PTR_BITS:0]      count_q;
-  logic [PTR_BITS:0]      count_next;
-  logic                   ready_q;
-  logic                   push;
-
-  assign mask_ready = ready_q;
-  assign push = mask_valid && ready_q;
-  assign head_valid = count_q != '0;
-  assign head_data = data_q[read_ptr_q];
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_q[write_ptr_q] <= mask_data;
-    end
-  end
-
-  always_comb begin
-    count_next = count_q;
-    if (push && !pop) begin
-      count_next = count_q + 1'b1;
-    end else if (!push && pop) begin
-      count_next = count_q - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
-      count_q <= '0;
-      ready_q <= 1'b0;
-    end else begin
-      if (push) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
-      end
-      if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
-      end
-      count_q <= count_next;
-      ready_q <= count_next != (PTR_BITS + 1)'(DEPTH);
-    end
-  end
+  fifo #(
+    .WIDTH(28),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .accept(1'b1),
+    .in_valid(mask_valid),
+    .in_ready(mask_ready),
+    .in_data(mask_data),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .pop(pop)
+  );
 
 endmodule

@@ -394,7 +394,19 @@ module pipe_ctrl
     assign beat_fresh[part] = pair_fresh_q[{token_q[O2].slot[3:2], 1'(part)}];
   end
 
+  // ASSERTIONS
+  // A random start state can drop rst at the first edge, where a disable on its current
+  // value no longer masks the checks. They take the sampled rst instead and start once an
+  // edge has seen it at 1. Only the checks read the flag, and synthesis drops it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Every period does some work, so a running sub-block never idles a period
-  assert property (@(posedge clk) disable iff (rst) decide && active_q |-> (|new_row) || run_v);
+  assert property (@(posedge clk) reset_seen_q && !rst && decide && active_q |-> (|new_row) || run_v);
 
 endmodule

@@ -148,7 +148,18 @@ module pred_out (
   assign busy = head_valid_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) push |-> !second_valid_q || pop);
+  // A random start state can drop rst at the first edge, where a disable on its current
+  // value no longer masks the checks. They take the sampled rst instead and start once an
+  // edge has seen it at 1. Only the checks read the flag, and synthesis drops it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) reset_seen_q && !rst && push |-> !second_valid_q || pop);
 
   for (genvar part = 0; part < 2; part++) begin : g_latency
     logic [4:0] age;
@@ -157,7 +168,7 @@ module pred_out (
 
     // Each pair of a beat is read in the beat's own period and reaches the buffer within
     // 15 unstalled cycles, so it is shown on pred_data within 16.
-    assert property (@(posedge clk) disable iff (rst) push |-> beat_fresh[part] && age <= 5'd15);
+    assert property (@(posedge clk) reset_seen_q && !rst && push |-> beat_fresh[part] && age <= 5'd15);
   end
 
 endmodule

@@ -28,69 +28,32 @@ module ref_inbuf #(
   output logic         head_pending   // the head can be written once its port is free
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
+  // ENTRIES
+  logic         head_valid;
+  logic [249:0] head_entry;   // {sel, last, addr, data}
 
-  logic [DEPTH-1:0][239:0] data_q;
-  logic [DEPTH-1:0][7:0]   addr_q;
-  logic [DEPTH-1:0]        sel_q;
-  logic [DEPTH-1:0]        last_q;
-  logic [PTR_BITS-1:0]     write_ptr_q;
-  logic [PTR_BITS-1:0]     read_ptr_q;
-  logic [PTR_BITS:0]       count_q;
-  logic                    ready_q;
-  logic                    push;
-  logic                    head_valid;
-  logic [PTR_BITS:0]       count_next;
-
-  assign ref_ready = ready_q;
-  assign push = ref_valid && ready_q;
-  assign head_valid = count_q != '0;
+  fifo #(
+    .WIDTH(250),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .accept(1'b1),
+    .in_valid(ref_valid),
+    .in_ready(ref_ready),
+    .in_data({ref_sel, ref_last, ref_addr, ref_data}),
+    .head_valid(head_valid),
+    .head_data(head_entry),
+    .pop(wr_issue)
+  );
 
   // HEAD
-  assign wr_ref = sel_q[read_ptr_q];
-  assign wr_addr = addr_q[read_ptr_q];
-  assign wr_last = last_q[read_ptr_q];
-  assign wr_data = data_q[read_ptr_q];
+  assign wr_ref = head_entry[249];
+  assign wr_last = head_entry[248];
+  assign wr_addr = head_entry[247:240];
+  assign wr_data = head_entry[239:0];
   assign head_blocked = head_valid && complete[{wr_ref, wr_addr[7]}];
   assign head_pending = head_valid && !complete[{wr_ref, wr_addr[7]}];
   assign wr_issue = head_valid && !complete[{wr_ref, wr_addr[7]}] && !port_busy[wr_ref] && run;
-
-  // ENTRIES
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_q[write_ptr_q] <= ref_data;
-      addr_q[write_ptr_q] <= ref_addr;
-      sel_q[write_ptr_q] <= ref_sel;
-      last_q[write_ptr_q] <= ref_last;
-    end
-  end
-
-  // POINTERS AND READY
-  always_comb begin
-    count_next = count_q;
-    if (push && !wr_issue) begin
-      count_next = count_q + 1'b1;
-    end else if (!push && wr_issue) begin
-      count_next = count_q - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
-      count_q <= '0;
-      ready_q <= 1'b0;
-    end else begin
-      if (push) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
-      end
-      if (wr_issue) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
-      end
-      count_q <= count_next;
-      ready_q <= count_next != (PTR_BITS + 1)'(DEPTH);
-    end
-  end
 
 endmodule

@@ -17,28 +17,12 @@ module vfilter_lane
   output logic signed [16:0] pred        // valid in B1
 );
 
-  localparam int SUM_BITS = 23;  // half-coefficient sum of any 16-bit taps
-  localparam int ROW_BITS = 17;  // twice a tap, signed
-  localparam int LEVELS = tree_levels(TREE_ROWS);
-
-  // Each Booth row starts at bit 2i and has its sign bit inverted in place of a sign
-  // extension. The constant row takes back the 2^(ROW_BITS-1+2i) that each inversion adds.
-  function automatic logic [SUM_BITS-1:0] tree_constant();
-    logic [SUM_BITS-1:0] total;
-    total = '0;
-    for (int tap = 0; tap < 8; tap++) begin
-      for (int digit = 0; digit < BOOTH_DIGITS[tap]; digit++) begin
-        total -= SUM_BITS'(1) << (ROW_BITS - 1 + 2 * digit);
-      end
-    end
-    return total;
-  endfunction
-
   // V1 COEFFICIENT SELECT
-
   // The phase is taken a cycle ahead of the taps and its coefficients are registered,
   // so that the table lookup is not in series with the V2 product tree.
-  logic compound_v2;
+  logic             compound_v2;
+  logic [7:0][7:0]  coefficients;
+  logic [7:0][15:0] operands;
 
   always_ff @(posedge clk) begin
     if (v1_valid) begin
@@ -46,12 +30,8 @@ module vfilter_lane
     end
   end
 
-  logic [TREE_ROWS-1:0][SUM_BITS-1:0] leaves;
-  logic [7:0]                         last_negative;
-
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
     localparam int BITS = TAP_BITS[tap];
-    localparam int DIGITS = BOOTH_DIGITS[tap];
 
     logic signed [BITS-1:0] coefficient_q;
 
@@ -61,111 +41,34 @@ module vfilter_lane
       end
     end
 
-    // V2 BOOTH ROWS
-
-    logic [2*DIGITS:0] recoded;
-    logic [DIGITS-1:0] negative;
-
-    assign recoded = {(2 * DIGITS)'(coefficient_q), 1'b0};
-
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]          triplet;
-      logic                one;
-      logic                two;
-      logic [ROW_BITS-1:0] magnitude;
-      logic [ROW_BITS-1:0] partial;
-      logic [SUM_BITS-1:0] placed;
-
-      assign triplet = recoded[2*digit +: 3];
-      assign one = triplet[1] ^ triplet[0];
-      assign two = (triplet == 3'b100) || (triplet == 3'b011);
-      assign negative[digit] = triplet[2];
-      assign magnitude = one ? {taps[tap][15], taps[tap]} : (two ? {taps[tap], 1'b0} : '0);
-      assign partial = magnitude ^ {ROW_BITS{negative[digit]}};
-      assign placed = SUM_BITS'({~partial[ROW_BITS-1], partial[ROW_BITS-2:0]}) << (2 * digit);
-
-      // A negated row needs a one at its lowest bit, which goes into the free bits
-      // below the tap's next row.
-      if (digit == 0) begin : g_first
-        assign leaves[FIRST_ROW[tap]] = placed;
-      end else begin : g_next
-        assign leaves[FIRST_ROW[tap] + digit] = placed | (SUM_BITS'(negative[digit-1]) << (2 * digit - 2));
-      end
-    end
-
-    assign last_negative[tap] = negative[DIGITS-1];
+    assign coefficients[tap] = 8'(coefficient_q);
+    assign operands[tap] = taps[tap];
   end
 
-  // Taps t and 7-t have the same digit count, so each half of the taps puts its last
-  // negation bits at distinct even places of one row. The rounding of InterRound1 takes
-  // bit 5 or bit 9 of the second row, and the constant row is zero below bit 16.
-  logic [SUM_BITS-1:0] low_negatives;
-  logic [SUM_BITS-1:0] high_negatives;
+  // V2 PRODUCT TREE AND V3 FINAL ADD
+  // The rounding of InterRound1 takes bit 5 or bit 9 of the tree's second row.
+  logic signed [22:0] total;
+  logic               compound_v3;
 
-  always_comb begin
-    low_negatives = '0;
-    high_negatives = '0;
-    for (int tap = 0; tap < 4; tap++) begin
-      low_negatives[2*BOOTH_DIGITS[tap]-2] = last_negative[tap];
-      high_negatives[2*BOOTH_DIGITS[7-tap]-2] = last_negative[7-tap];
-    end
-    high_negatives[5] = compound_v2;
-    high_negatives[9] = !compound_v2;
-  end
-
-  assign leaves[BOOTH_ROWS] = tree_constant() | low_negatives;
-  assign leaves[BOOTH_ROWS+1] = high_negatives;
-
-  // V2 CARRY-SAVE TREE
-
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_after(TREE_ROWS, level);
-    logic [COUNT-1:0][SUM_BITS-1:0] rows;
-
-    if (level == 0) begin : g_leaves
-      assign rows = leaves;
-    end else begin : g_compress
-      localparam int ABOVE = rows_after(TREE_ROWS, level - 1);
-      localparam int GROUPS = ABOVE / 3;
-
-      for (genvar group = 0; group < GROUPS; group++) begin : g_adder
-        logic [SUM_BITS-1:0] a;
-        logic [SUM_BITS-1:0] b;
-        logic [SUM_BITS-1:0] c;
-        logic [SUM_BITS-2:0] majority;
-
-        assign a = g_level[level-1].rows[3*group];
-        assign b = g_level[level-1].rows[3*group+1];
-        assign c = g_level[level-1].rows[3*group+2];
-        assign majority = (a[SUM_BITS-2:0] & b[SUM_BITS-2:0]) | (a[SUM_BITS-2:0] & c[SUM_BITS-2:0]) | (b[SUM_BITS-2:0] & c[SUM_BITS-2:0]);
-        assign rows[2*group] = a ^ b ^ c;
-        assign rows[2*group+1] = {majority, 1'b0};
-      end
-
-      for (genvar spare = 3 * GROUPS; spare < ABOVE; spare++) begin : g_pass
-        assign rows[spare-GROUPS] = g_level[level-1].rows[spare];
-      end
-    end
-  end
-
-  logic [SUM_BITS-1:0] sum_q;
-  logic [SUM_BITS-1:0] carry_q;
-  logic                compound_v3;
+  tap_sum #(
+    .OPERAND_BITS(16),
+    .SUM_BITS(23)
+  ) u_tap_sum (
+    .clk(clk),
+    .load(v2_valid),
+    .coefficients(coefficients),
+    .operands(operands),
+    .rounding({13'd0, !compound_v2, 3'd0, compound_v2, 5'd0}),
+    .total(total)
+  );
 
   always_ff @(posedge clk) begin
     if (v2_valid) begin
-      sum_q <= g_level[LEVELS].rows[0];
-      carry_q <= g_level[LEVELS].rows[1];
       compound_v3 <= compound_v2;
     end
   end
 
-  // V3 FINAL ADD AND INTERROUND1
-
-  logic signed [SUM_BITS-1:0] total;
-
-  assign total = sum_q + carry_q;
-
+  // V3 INTERROUND1
   always_ff @(posedge clk) begin
     if (v3_valid) begin
       pred <= compound_v3 ? 17'(total >>> 6) : 17'(total >>> 10);

@@ -318,6 +318,7 @@ module waterbuck_mcp
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
     hfilter_lane u_hfilter (
       .clk(hlane_clk),
+      .rst(core_rst),
       .h1_valid(stage[H1].h),
       .h2_valid(stage[H2].h),
       .segment(segment),
@@ -438,6 +439,7 @@ module waterbuck_mcp
     .LANES(LANES)
   ) u_blend (
     .clk(blend_clk),
+    .rst(core_rst),
     .b1_valid(stage[B1].b),
     .b2_valid(stage[B2].b),
     .p0(prediction0),
