@@ -415,8 +415,26 @@ IDLE and BUSY transfers get an OKAY response and do nothing.
 
 ``STATUS`` bits 1 to 4, ``ERROR``, ``ERROR_POS`` and ``COUNT`` are copies of core state.
 The core sends them to the fabric side over and over by a request and acknowledge
-handshake, so a read shows a state at most 40 ns old (one round trip is about 12 core
-cycles plus 6 fabric cycles).
+handshake. The core takes a snapshot of its state at a ``clk`` edge and toggles the
+request. The fabric side copies the snapshot at the third ``hclk`` edge after that, once the
+request has passed two flip-flops, and the core takes the next snapshot at the third
+``clk`` edge after the copy, once the acknowledge has passed two flip-flops back. A read
+returns the copy as it stood before the ``hclk`` edge of its address phase. A change that
+the core makes at ``clk`` edge t is therefore seen by reads within these bounds, whatever
+the phase of the two clocks:
+
+- a read whose address phase is at or before the third ``hclk`` edge after ``clk`` edge
+  t + 1 shows the state before the change,
+- a read whose address phase is at or after the fourth ``hclk`` edge after ``clk`` edge u
+  shows the change, where u is the third ``clk`` edge after the third ``hclk`` edge after t.
+
+An edge of one clock counts as after an edge of the other when it comes later. A read
+thus shows a state less than 7 ``hclk`` and 3 ``clk`` cycles old (20.2 ns). In silicon,
+edges of the two clocks that lie within a synchronizer flip-flop's setup and hold window
+of each other can count either way, so a toggle can be taken one edge early or late. In the
+worst case this adds two ``hclk`` cycles and one ``clk`` cycle to the age (26.1 ns).
+``COUNT`` changes at the ``clk`` edge after the one that takes the last beat of a
+sub-block.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~

@@ -398,6 +398,164 @@ module waterbuck_mcp_tb;
     end
   end
 
+  // COUNT TIMING
+
+  // The rising edges of both clocks are kept while COUNT is polled, so that each
+  // sub-block's bounds can be found from the edges around its last beat afterwards.
+  bit          count_watch = 1'b0;
+  bit          count_poll_stop = 1'b0;
+  real         clk_edges [$];
+  real         hclk_edges [$];
+  int          count_beat_edge [$];  // clk edge that took a last beat
+  real         count_read_edge [$];  // hclk edge of a COUNT address phase
+  logic [31:0] count_read_value [$];
+
+  always @(posedge clk)
+    if (count_watch)
+      clk_edges.push_back($realtime);
+
+  always @(posedge hclk)
+    if (count_watch)
+      hclk_edges.push_back($realtime);
+
+  // The sample point comes before the edge that takes the beat, which is the next one
+  // to be kept.
+  always @(clk_sample)
+    if (count_watch && pred_valid === 1'b1 && pred_ready === 1'b1 && pred_last === 1'b1)
+      count_beat_edge.push_back(clk_edges.size());
+
+  // Time of the n-th kept edge strictly after a time, or -1 when it was not kept.
+  function automatic real edge_after(input bit fabric, input real after, input int n);
+    int low;
+    int high;
+    int size;
+    size = fabric ? hclk_edges.size() : clk_edges.size();
+    low = 0;
+    high = size;
+    while (low < high) begin
+      int middle;
+      real at;
+      middle = (low + high) / 2;
+      at = fabric ? hclk_edges[middle] : clk_edges[middle];
+      if (at > after)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    if (after < 0.0 || low + n - 1 >= size)
+      return -1.0;
+    return fabric ? hclk_edges[low + n - 1] : clk_edges[low + n - 1];
+  endfunction
+
+  // Reads COUNT back to back, one address phase at every hclk edge, until told to stop.
+  task automatic poll_count();
+    real address_edge;
+    ahb_acquire();
+    @(negedge hclk);
+    hsel <= 1'b1;
+    haddr <= ADDR_COUNT;
+    htrans <= HTRANS_NONSEQ;
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    while (!count_poll_stop) begin
+      @(posedge hclk);
+      address_edge = $realtime;
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || $isunknown(hrdata))
+        report_error($sformatf("COUNT poll: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+      count_read_edge.push_back(address_edge);
+      count_read_value.push_back(hrdata);
+    end
+    ahb_drive_idle();
+    @(negedge hclk);
+    ahb_release();
+  endtask
+
+  // Sub-block k moves the counter at clk edge t, one after its last beat. No read up to
+  // the third hclk edge after t + 1 may show it, and every read from the fourth hclk edge
+  // after u on must, where u is the third clk edge after the third hclk edge after t.
+  task automatic check_count_timing(input logic [31:0] base);
+    int   changes;
+    int   earliest_margin;
+    int   latest_margin;
+    real  shortest;
+    real  longest;
+    changes = count_beat_edge.size();
+    earliest_margin = 1000;
+    latest_margin = 1000;
+    shortest = 1.0e9;
+    longest = 0.0;
+    if (count_read_edge.size() < 2)
+      report_error("COUNT poll: no reads were made");
+    for (int i = 1; i < count_read_edge.size(); i++) begin
+      if (count_read_edge[i] - count_read_edge[i - 1] > 1.01 * HCLK_PERIOD)
+        report_error($sformatf("COUNT poll: no read between %0.3f and %0.3f ns",
+                               count_read_edge[i - 1], count_read_edge[i]));
+      if (count_read_value[i] < count_read_value[i - 1])
+        report_error($sformatf("COUNT went back from %0d to %0d at %0.3f ns",
+                               count_read_value[i - 1], count_read_value[i], count_read_edge[i]));
+    end
+    for (int k = 0; k < changes; k++) begin
+      int   beat;
+      real  taken;
+      real  counted;
+      real  old_until;
+      real  new_from;
+      real  first_new;
+      real  last_old;
+      beat = count_beat_edge[k];
+      if (beat + 2 >= clk_edges.size()) begin
+        report_error($sformatf("COUNT timing of sub-block %0d: its last beat is too close to the end of the poll", k));
+        continue;
+      end
+      taken = clk_edges[beat];
+      counted = clk_edges[beat + 1];
+      old_until = edge_after(1'b1, clk_edges[beat + 2], 3);
+      new_from = edge_after(1'b1, edge_after(1'b0, edge_after(1'b1, counted, 3), 3), 4);
+      if (old_until < 0.0 || new_from < 0.0) begin
+        report_error($sformatf("COUNT timing of sub-block %0d: the poll ended before its bounds", k));
+        continue;
+      end
+      first_new = -1.0;
+      last_old = -1.0;
+      for (int i = 0; i < count_read_edge.size(); i++) begin
+        if (count_read_value[i] > base + 32'(k)) begin
+          if (first_new < 0.0)
+            first_new = count_read_edge[i];
+        end else begin
+          last_old = count_read_edge[i];
+        end
+      end
+      if (first_new < 0.0 || last_old < 0.0) begin
+        report_error($sformatf("COUNT poll did not see the change for sub-block %0d, whose last beat left at %0.3f ns", k, taken));
+        continue;
+      end
+      if (first_new <= old_until)
+        report_error($sformatf("COUNT showed sub-block %0d at the hclk edge of %0.3f ns, but its last beat left at %0.3f ns and no read up to %0.3f ns may show it",
+                               k, first_new, taken, old_until));
+      if (last_old >= new_from)
+        report_error($sformatf("COUNT did not show sub-block %0d at the hclk edge of %0.3f ns, but its last beat left at %0.3f ns and every read from %0.3f ns on must show it",
+                               k, last_old, taken, new_from));
+      if (int'((first_new - old_until) / HCLK_PERIOD) - 1 < earliest_margin)
+        earliest_margin = int'((first_new - old_until) / HCLK_PERIOD) - 1;
+      if (int'((new_from - last_old) / HCLK_PERIOD) - 1 < latest_margin)
+        latest_margin = int'((new_from - last_old) / HCLK_PERIOD) - 1;
+      if (first_new - taken < shortest)
+        shortest = first_new - taken;
+      if (first_new - taken > longest)
+        longest = first_new - taken;
+    end
+    if (changes != num_started)
+      report_error($sformatf("COUNT timing: %0d last beats seen, expected %0d", changes, num_started));
+    if (count_read_value.size() > 0 && count_read_value[count_read_value.size() - 1] !== base + 32'(changes))
+      report_error($sformatf("COUNT poll ended at %0d, expected %0d", count_read_value[count_read_value.size() - 1],
+                             base + 32'(changes)));
+    $display("%s: %0d COUNT changes in %0d reads, shown %0.1f to %0.1f ns after the last beat",
+             test_name, changes, count_read_edge.size(), shortest, longest);
+    $display("%s: reads of a new COUNT began at least %0d hclk edges after the earliest edge allowed, and of the old one ended at least %0d before the latest",
+             test_name, earliest_margin, latest_margin);
+  endtask
+
   // RECEIVER
 
   // The receiver decides at each falling edge from what it saw in the cycle before, as
@@ -1064,17 +1222,35 @@ module waterbuck_mcp_tb;
 
   // RUNS
 
-  task automatic run_plain_case(input string name);
+  task automatic run_plain_case(input string name, input bit poll);
     bit position_valid;
     logic [31:0] position;
     int checked;
     longint start_cycle;
+    longint end_cycle;
     load_case(name);
     bring_up(1'b1, depth_mem[0][0]);
     start_cycle = cycle;
-    run_session(0, num_commands);
-    $display("%s: %0d sub-blocks received in %0d cycles", name, num_started, cycle - start_cycle);
-    $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (poll) begin
+      count_watch = 1'b1;
+      count_poll_stop = 1'b0;
+      fork
+        begin
+          run_session(0, num_commands);
+          end_cycle = cycle;
+          #(100.0);
+          count_poll_stop = 1'b1;
+        end
+        poll_count();
+      join
+      count_watch = 1'b0;
+      check_count_timing(32'h0);
+    end else begin
+      run_session(0, num_commands);
+      end_cycle = cycle;
+    end
+    $display("%s: %0d sub-blocks received in %0d cycles", name, num_started, end_cycle - start_cycle);
+    $display("FIGURE cycles %0d", end_cycle - start_cycle);
     check_throughput(0, num_commands, checked);
     $display("%s: %0d sub-block times checked against the schedule", name, checked);
     expected_position(0, position_valid, position);
@@ -1100,7 +1276,7 @@ module waterbuck_mcp_tb;
   task automatic run_workload();
     int first;
     int last;
-    run_plain_case("workload");
+    run_plain_case("workload", 1'b0);
     first = num_commands / 4;
     last = num_commands - num_commands / 4;
     if (first < 1)
@@ -1112,7 +1288,7 @@ module waterbuck_mcp_tb;
   task automatic run_vstep2();
     int first;
     int last;
-    run_plain_case("vstep2");
+    run_plain_case("vstep2", 1'b0);
     first = num_commands / 4;
     last = num_commands - num_commands / 4;
     if (first < 1)
@@ -1154,7 +1330,7 @@ module waterbuck_mcp_tb;
   endtask
 
   task automatic run_limits();
-    run_plain_case("limits");
+    run_plain_case("limits", 1'b0);
 
     // a fabric reset leaves the core's error bits as they are
     begin
@@ -1949,10 +2125,10 @@ module waterbuck_mcp_tb;
     case (test_name)
       "workload": run_workload();
       "vstep2":   run_vstep2();
-      "modes8":   run_plain_case("modes8");
-      "modes10":  run_plain_case("modes10");
-      "block64":  run_plain_case("block64");
-      "chroma":   run_plain_case("chroma");
+      "modes8":   run_plain_case("modes8", 1'b0);
+      "modes10":  run_plain_case("modes10", 1'b1);
+      "block64":  run_plain_case("block64", 1'b0);
+      "chroma":   run_plain_case("chroma", 1'b0);
       "stalls":   run_stalls();
       "masks":    run_masks();
       "limits":   run_limits();
