@@ -83,7 +83,8 @@ Runs
      - every mode and filter pair at 8 bits, random fractions and steps
    * - ``modes10``
      - ``modes10``
-     - the same at 10 bits
+     - the same at 10 bits, with ``COUNT`` read at every ``hclk`` edge and each change
+       checked against both bounds after the last beat of its sub-block
    * - ``block64``
      - ``block64``
      - a 64x64 scaled block with ``xScale`` not a multiple of 16, split into 16 sub-blocks
@@ -122,3 +123,68 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog.
 Assertions in the RTL check that every beat enters the output buffer within 16 unstalled
 cycles of its last reference read, and that the output buffer never holds more than two
 beats.
+
+Vectors for integration tests
+-----------------------------
+
+Chip-level testbenches can take their vectors from the model in the same way as ours. A
+case describes whole prediction blocks as the mode-info stage sees them, and
+``model/gen_cases.py`` turns them into commands, west words, mask words and the expected
+beats. The model's core plays the stream with the half and mask ownership rules of the
+block, so the files also give the error bits and the commands that never start.
+
+To add a case we write a function in ``model/gen_cases.py`` that returns a ``Case``, and
+list it in ``all_cases()``:
+
+- ``Frame`` builds synthetic luma and chroma planes at 8 or 10 bits. Each case seeds its
+  own random generator, so ``make cases`` writes every folder again bit for bit.
+- ``make_block`` takes the plane, the block's position and size in samples of that plane,
+  the mode, the filter pair, each reference's scale factors (``xScale`` and ``yScale``,
+  16384 for no scaling) and motion vector (in 1/8 sample), and the weights, mask sign and
+  wedge mask where the mode reads them. It runs the AV1 motion vector scaling once for the
+  whole block.
+- ``Case.add_block`` cuts the block into 16x16 sub-blocks in raster order. Its ``order``
+  sends the two windows of a sub-block one after the other (``sequential``), reference 1
+  first (``swapped``) or word by word (``interleaved``), and a block can carry its own
+  ``DEPTH10``.
+- ``Case.add_difference_group`` takes a luma difference-weighted block with its Cb and Cr
+  blocks, and sends each 32x32 luma area before the chroma sub-blocks that read its mask.
+
+``make cases`` writes ``tests/cases/NAME/`` and prints the counts and periods of each case.
+Before it writes a case, it compares the blocks with the model's whole-block prediction
+and checks the number of commands that never start against ``Case.tail``. The command
+``python3 model/waterbuck_model.py tests/cases/NAME`` replays a folder through the model and
+reports the first difference. It serves as well for vectors that come from elsewhere,
+which are kept in ``tests/fixtures/``.
+
+The testbench finds a case by its run name, so a new case also needs:
+
+- a run in the testbench's list, normally ``run_plain_case``, which plays the case with
+  ``pred_ready`` held high and checks every beat, the ``ERROR`` bits and ``ERROR_POS`` at
+  the end, and the time of each sub-block against the schedule,
+- a ``+test=`` entry in the bench's plusargs in ``design.json``, so that sign-off runs it,
+- its name in ``CASE_NAMES`` of ``model/test_model.py``, which replays every committed case.
+
+A case must fit the testbench's memories, and its run must not take the bench past the
+total time given at the top of this document, because the netlist and mutant checks repeat
+every run many times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - commands in a case
+     - 256
+   * - west words in a case
+     - 40,960
+   * - mask words in a case
+     - 16,384
+   * - all committed case files
+     - 3 MB
+
+A chip-level testbench drives the files as ours does. It writes ``CTRL`` with ``ENABLE``
+and the ``DEPTH10`` of line 4 of ``case.hex``, waits until ``STATUS`` shows ``CORE_READY``,
+and then offers ``cmd.hex``, ``ref.hex`` and ``mask.hex`` each on its own port, in file
+order and independently of the other two. Beats are compared with ``pred.hex`` in order.
+Depth changes and the end of a case follow the rules of Vector files above.

@@ -58,8 +58,11 @@ xcheck: xcheck-sim
 slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
-# IDLE POWER RATIO
-idle-ratio: $(SIM_MODELS)
+# POWER AND IDLE RATIO
+# Both names run the idle and workload tests on the netlist and print the same
+# figures, and the idle ratio is judged from them.
+.PHONY: power
+power idle-ratio: $(SIM_MODELS)
 	python3 scripts/idle_ratio.py $(CHECK_NETLIST) --def $(CHECK_DEF) --models $(SIM_MODELS) \
 		--sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/idle_ratio --threads $(THREADS) \
 		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))

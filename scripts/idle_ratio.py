@@ -1,18 +1,24 @@
 #!/usr/bin/env python3
 
 import argparse
+import gzip
 import hashlib
 import json
 import pathlib
 import re
 import subprocess
 import sys
+import time
 
 from scan_shift import model_modules, read_netlist
 
 LIMIT_PCT = 15.0
 RUNS = ("idle", "workload")
 MIN_ANNOTATED_PCT = 95.0
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+THRESHOLDS = ("LVT", "SLVT", "RVT")
+MACROS = ("fakeram_256x128", "fakeram7_256x32")
+LEAKAGE_CORNER = ("SS", 0.63, 100.0)  # thermal budget
 
 WRAPPER = """`timescale 1ns/1ps
 module power_top;
@@ -42,26 +48,75 @@ foreach vt {{L SL R}} {{
 }}
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-foreach vt {{LVT SLVT RVT}} {{
-  foreach group {{AO INVBUF OA SIMPLE SEQ}} {{
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${{group}}_${{vt}}_TT_nldm_2*.lib*]] 0]
-  }}
+foreach library {{{libraries}}} {{
+  read_liberty $library
 }}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_def {def_file}
 read_sdc {sdc}
 source $platform/setRC.tcl
 {parasitics}
+
+# Nets of the clock tree above the gates take the clock's activity from the constraints.
+# The SAIF reader gives the SRAM read-data pins none, so nets without activity are
+# listed by the cell that drives them.
+proc count_nets {{}} {{
+  array set origins {{simulated 0 clock 0 none 0 undriven 0}}
+  array set cells {{}}
+  foreach net [get_nets *] {{
+    if {{[$net is_power] || [$net is_ground]}} continue
+    set cell ""
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {{[llength $drivers] == 0}} {{
+      set cell port
+      set drivers [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }}
+    if {{[llength $drivers] == 0}} {{
+      incr origins(undriven)
+      continue
+    }}
+    set driver [lindex $drivers 0]
+    switch [lindex [get_property $driver activity] 2] {{
+      saif {{ incr origins(simulated) }}
+      clock {{ incr origins(clock) }}
+      default {{
+        incr origins(none)
+        if {{$cell eq ""}} {{
+          set cell [get_property [get_cells -of_objects $driver] ref_name]
+        }}
+        if {{![info exists cells($cell)]}} {{
+          set cells($cell) 0
+        }}
+        incr cells($cell)
+      }}
+    }}
+  }}
+  puts "NETS simulated $origins(simulated) clock $origins(clock) none $origins(none) undriven $origins(undriven)"
+  foreach cell [lsort [array names cells]] {{
+    puts "NONE $cell $cells($cell)"
+  }}
+}}
+
 {runs}
 """
 
 RUN_TCL = """puts "POWER RUN {name}"
 read_saif -scope power_top/tb/dut {saif}
 report_activity_annotation
+{nets}
 report_power -digits 6
 puts "POWER END {name}"
 """
+
+NUMBER = r"(-?\d+(?:\.\d+)?(?:e[-+]?\d+)?)"
+GROUP_ROW = re.compile(rf"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}"
+                       r"(\s+\d+(\.\d+)?%)?$")
+REPORT_NOISE = (
+    re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total$"),
+    re.compile(r"^Power\s+Power\s+Power\s+Power \(Watts\)$"),
+    re.compile(r"^-+$"),
+    re.compile(r"^(\d+(\.\d+)?%\s*){3}$"),
+)
+COLUMNS = ("internal", "switching", "leakage", "total")
 
 
 def run_logged(command, log, timeout, cwd=None):
@@ -70,6 +125,24 @@ def run_logged(command, log, timeout, cwd=None):
             return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
     except subprocess.TimeoutExpired:
         return None
+
+
+def run_side_by_side(commands, timeout):
+    started = []
+    for command, log in commands:
+        out = log.open("w")
+        started.append((subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT), out))
+    deadline = time.monotonic() + timeout
+    statuses = []
+    for process, out in started:
+        try:
+            statuses.append(process.wait(timeout=max(1.0, deadline - time.monotonic())))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            statuses.append(None)
+        out.close()
+    return statuses
 
 
 def window_saif(source, target, start_ns, end_ns):
@@ -93,35 +166,96 @@ def window_saif(source, target, start_ns, end_ns):
             writer.write(line)
 
 
-def parse_power(text, name):
+def corner_libraries(platform, corner):
+    libraries = []
+    for vt in THRESHOLDS:
+        for group in CELL_GROUPS:
+            found = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib*"))
+            if not found:
+                return None, f"no {group} {vt} library at {corner}"
+            libraries.append(found[0])
+    return libraries, None
+
+
+def library_conditions(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    found = {}
+    with opener(path, "rt") as reader:
+        for number, line in enumerate(reader):
+            match = re.match(r"\s*nom_(voltage|temperature)\s*:\s*(-?[\d.]+)\s*;", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            if len(found) == 2 or number > 500:
+                break
+    return found.get("voltage"), found.get("temperature")
+
+
+def parse_power(text, name, with_nets):
     block = re.search(rf"^POWER RUN {name}$(.*?)^POWER END {name}$", text, re.M | re.S)
     if not block:
-        return None
-    body = block.group(1)
+        return None, [f"no report of the {name} run"]
     groups = {}
-    for match in re.finditer(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)",
-                             body, re.M):
-        groups[match.group(1)] = [float(value) for value in match.groups()[1:]]
-    annotated = re.search(r"^saif\s+(\d+)", body, re.M)
-    unannotated = re.search(r"^unannotated\s+(\d+)", body, re.M)
-    if "Total" not in groups or not annotated or not unannotated:
-        return None
-    return {"groups": groups, "annotated": int(annotated.group(1)), "unannotated": int(unannotated.group(1))}
+    annotation = {}
+    nets = None
+    without_activity = {}
+    unparsed = []
+    for raw in block.group(1).splitlines():
+        line = raw.strip()
+        if not line or any(pattern.match(line) for pattern in REPORT_NOISE):
+            continue
+        match = GROUP_ROW.match(line)
+        if match:
+            groups[match.group(1)] = dict(zip(COLUMNS, (float(value) * 1e3 for value in match.groups()[1:5])))
+            continue
+        match = re.match(r"^Annotated (\d+) pin activities\.$", line)
+        if match:
+            annotation["read"] = int(match.group(1))
+            continue
+        match = re.match(r"^(saif|vcd|user|unannotated)\s+(\d+)$", line)
+        if match:
+            annotation[match.group(1)] = int(match.group(2))
+            continue
+        match = re.match(r"^NETS simulated (\d+) clock (\d+) none (\d+) undriven (\d+)$", line)
+        if match:
+            nets = dict(zip(("simulated", "clock", "none", "undriven"), map(int, match.groups())))
+            continue
+        match = re.match(r"^NONE (\S+) (\d+)$", line)
+        if match:
+            without_activity[match.group(1)] = int(match.group(2))
+            continue
+        unparsed.append(line)
+    problems = [f"unparsed line in the {name} report: {line}" for line in unparsed[:5]]
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
+        if group not in groups:
+            problems.append(f"no {group} row in the {name} report")
+    if not {"read", "saif", "unannotated"} <= annotation.keys():
+        problems.append(f"no activity annotation in the {name} report")
+    if with_nets and nets is None:
+        problems.append(f"no net count in the {name} report")
+    return {"groups": groups, "annotation": annotation, "nets": nets, "none_by_cell": without_activity}, problems
+
+
+def standard_cells(groups):
+    pad = groups.get("Pad", dict.fromkeys(COLUMNS, 0.0))
+    return {column: groups["Total"][column] - groups["Macro"][column] - pad[column] for column in COLUMNS}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power of the idle run against the sustained workload, from the netlist's own activity.")
+    parser = argparse.ArgumentParser(description="Power of the idle and workload runs on the netlist, from their own activity, and the idle ratio.")
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--sdc", type=pathlib.Path, required=True)
     parser.add_argument("--platform", type=pathlib.Path, required=True)
-    parser.add_argument("--spef", type=pathlib.Path, help="typical-corner parasitics; else estimated from placement")
+    parser.add_argument("--spef", type=pathlib.Path, help="parasitics of the final layout; else estimated from placement")
+    parser.add_argument("--corner", default="TT", help="corner of the power figures")
     parser.add_argument("--bench", type=pathlib.Path, default=pathlib.Path("tb/waterbuck_mcp_tb.sv"))
     parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/checks/idle_ratio"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("--reuse-activity", action="store_true",
+                        help="take the SAIF files of the last run in the work folder instead of simulating")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -152,6 +286,26 @@ def main():
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
+    # LIBRARIES
+    corners = {}
+    for corner in (args.corner, LEAKAGE_CORNER[0]):
+        libraries, problem = corner_libraries(args.platform, corner)
+        if problem:
+            stop(problem)
+        conditions = {library_conditions(path) for path in libraries}
+        if len(conditions) != 1 or None in next(iter(conditions)):
+            stop(f"the {corner} libraries state no single voltage and temperature: {sorted(conditions, key=str)}")
+        corners[corner] = {"libraries": libraries, "conditions": conditions.pop()}
+    voltage, temperature = corners[LEAKAGE_CORNER[0]]["conditions"]
+    item((voltage, temperature) == LEAKAGE_CORNER[1:],
+         f"leakage corner {LEAKAGE_CORNER[0]} at {voltage:g} V and {temperature:g} C, "
+         f"the thermal budget's is {LEAKAGE_CORNER[1]:g} V and {LEAKAGE_CORNER[2]:g} C")
+    macro_libraries = [args.platform / "lib" / "NLDM" / f"{macro}.lib" for macro in MACROS]
+    for path in macro_libraries:
+        if not path.is_file():
+            stop(f"macro library {path} is missing")
+    macro_conditions = {library_conditions(path) for path in macro_libraries}
+
     # NETLIST SIMULATION BUILD
     # The build takes minutes at this size, so it is kept while its inputs are unchanged.
     instances = read_netlist(args.netlist)
@@ -170,93 +324,186 @@ def main():
     digest = hashlib.sha256()
     for path in sources:
         digest.update(path.read_bytes())
+    digest = digest.hexdigest()
     stamp = build / "inputs.sha"
-    if not (binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest()):
+    record = work / "activity.json"
+    if not args.reuse_activity and not (binary.is_file() and stamp.is_file() and stamp.read_text() == digest):
         command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "power_top",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace-saif", "--trace-underscore",
                    "-Mdir", str(build), "-o", "power_sim", *map(str, sources)]
         status = run_logged(command, work / "build.log", args.timeout)
         if status != 0:
             stop(f"netlist bench build failed (exit {status}), see {work / 'build.log'}")
-        stamp.write_text(digest.hexdigest())
+        stamp.write_text(digest)
 
     # ACTIVITY
     # Each run goes once to find its window and once more to dump it as SAIF.
     saifs = {}
-    for name in RUNS:
-        plusargs = [f"+test={name}", f"+period_ns={period_ns}"]
-        log = work / f"{name}.log"
-        status = run_logged([str(binary), *plusargs], log, args.timeout)
-        text = log.read_text()
-        lines = text.strip().splitlines()
-        bench_ok = status == 0 and "BENCH FAIL" not in text and any(line.strip() == "BENCH PASS" for line in lines)
-        figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M))
-        start = figures.get(f"{name}_start_ns")
-        end = figures.get(f"{name}_end_ns")
-        item(bench_ok and start is not None and end is not None,
-             f"{name} run on the netlist: {'BENCH PASS' if bench_ok else 'no BENCH PASS'}, "
-             f"window {start} to {end} ns")
-        if not (bench_ok and start and end):
-            continue
-        raw = work / f"{name}_raw.saif"
-        log = work / f"{name}_dump.log"
-        status = run_logged([str(binary), *plusargs, f"+dump={raw}", f"+dump_from_ns={start}",
-                             f"+dump_to_ns={end}"], log, args.timeout)
-        if status != 0 or "DUMP END" not in log.read_text() or not raw.is_file():
-            item(False, f"{name} activity dump failed (exit {status}), see {log}")
-            continue
-        saifs[name] = work / f"{name}.saif"
-        window_saif(raw, saifs[name], float(start), float(end))
-        raw.unlink()
+    windows = {}
+    if args.reuse_activity:
+        kept = json.loads(record.read_text()) if record.is_file() else {}
+        if kept.get("inputs") != digest:
+            stop(f"no activity of this netlist and bench in {work}")
+        for name in RUNS:
+            window = kept["windows"].get(name)
+            saif = work / f"{name}.saif"
+            present = saif.is_file() and saif.stat().st_size > 0
+            item(window is not None and present,
+                 f"{name} activity kept from the last run: {saif} {'present' if present else 'missing or empty'}, "
+                 f"window {' to '.join(map(str, window or ['none']))} ns")
+            if window and present:
+                saifs[name] = saif
+                windows[name] = tuple(window)
+    else:
+        record.unlink(missing_ok=True)
+        for name in RUNS:
+            plusargs = [f"+test={name}", f"+period_ns={period_ns}"]
+            log = work / f"{name}.log"
+            status = run_logged([str(binary), *plusargs], log, args.timeout)
+            text = log.read_text()
+            lines = text.strip().splitlines()
+            bench_ok = status == 0 and "BENCH FAIL" not in text and any(line.strip() == "BENCH PASS" for line in lines)
+            figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M))
+            start = figures.get(f"{name}_start_ns")
+            end = figures.get(f"{name}_end_ns")
+            item(bench_ok and start is not None and end is not None,
+                 f"{name} run on the netlist: {'BENCH PASS' if bench_ok else 'no BENCH PASS'}, "
+                 f"window {start} to {end} ns")
+            if not (bench_ok and start and end):
+                continue
+            raw = work / f"{name}_raw.saif"
+            log = work / f"{name}_dump.log"
+            status = run_logged([str(binary), *plusargs, f"+dump={raw}", f"+dump_from_ns={start}",
+                                 f"+dump_to_ns={end}"], log, args.timeout)
+            if status != 0 or "DUMP END" not in log.read_text() or not raw.is_file():
+                item(False, f"{name} activity dump failed (exit {status}), see {log}")
+                continue
+            saifs[name] = work / f"{name}.saif"
+            windows[name] = (float(start), float(end))
+            window_saif(raw, saifs[name], *windows[name])
+            raw.unlink()
+        if len(saifs) == len(RUNS):
+            record.write_text(json.dumps({"inputs": digest, "windows": windows}, indent=1) + "\n")
     if len(saifs) != len(RUNS):
         stop("activity missing for " + ", ".join(name for name in RUNS if name not in saifs))
 
-    # POWER AT THE TYPICAL CORNER
+    # POWER ANALYSIS
+    # The power corner reads the parasitics and counts the nets with activity. The
+    # leakage corner runs beside it without parasitics, because leakage does not
+    # depend on them.
     if args.spef:
         parasitics = f"read_spef {args.spef.resolve()}"
         print(f"note: parasitics from {args.spef}")
     else:
         parasitics = "estimate_parasitics -placement"
         print("note: parasitics estimated from placement, no SPEF given")
-    script = work / "power.tcl"
-    script.write_text(POWER_TCL.format(
-        platform=args.platform.resolve(), def_file=args.def_file.resolve(), sdc=args.sdc.resolve(),
-        parasitics=parasitics,
-        runs="".join(RUN_TCL.format(name=name, saif=saifs[name]) for name in RUNS)))
-    log = work / "power.log"
-    status = run_logged(["openroad", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", str(script)],
-                        log, args.timeout)
-    text = log.read_text()
-    if status != 0:
-        stop(f"power analysis failed (exit {status}), see {log}")
-
-    # RESULTS
-    # Macros and pads are taken off the total, which leaves the standard cells.
-    cell_mw = {}
-    for name in RUNS:
-        result = parse_power(text, name)
-        if result is None:
-            item(False, f"{name}: no power report in {log}")
+    commands = []
+    for corner in corners:
+        power_corner = corner == args.corner
+        script = work / f"power_{corner}.tcl"
+        script.write_text(POWER_TCL.format(
+            platform=args.platform.resolve(), def_file=args.def_file.resolve(), sdc=args.sdc.resolve(),
+            libraries=" ".join(str(path.resolve()) for path in corners[corner]["libraries"] + macro_libraries),
+            parasitics=parasitics if power_corner else "",
+            runs="".join(RUN_TCL.format(name=name, saif=saifs[name], nets="count_nets" if power_corner else "")
+                         for name in RUNS)))
+        threads = max(1, args.threads - 1) if power_corner else 1
+        commands.append((["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", str(script)],
+                         script.with_suffix(".log")))
+    if args.threads > 1:
+        statuses = run_side_by_side(commands, args.timeout)
+    else:
+        statuses = [run_logged(command, log, args.timeout) for command, log in commands]
+    reports = {}
+    for corner, status, (_, log) in zip(corners, statuses, commands):
+        if status != 0:
+            item(False, f"power analysis at {corner} failed (exit {status}), see {log}")
             continue
-        groups = result["groups"]
-        pins = result["annotated"] + result["unannotated"]
-        share = 100.0 * result["annotated"] / pins if pins else 0.0
-        item(share >= MIN_ANNOTATED_PCT,
-             f"{name}: activity on {result['annotated']} of {pins} pins ({share:.1f}%, at least {MIN_ANNOTATED_PCT:g}%)")
-        total = groups["Total"][3] * 1e3
-        macro = groups.get("Macro", [0, 0, 0, 0])[3] * 1e3
-        pad = groups.get("Pad", [0, 0, 0, 0])[3] * 1e3
-        cell_mw[name] = total - macro - pad
-        print(f"FIGURE {name}_cell_power_mw {cell_mw[name]:.4f}")
-        print(f"    {name}: total {total:.4f} mW, macros {macro:.4f} mW, standard cells {cell_mw[name]:.4f} mW "
-              f"(sequential {groups['Sequential'][3] * 1e3:.4f}, combinational {groups['Combinational'][3] * 1e3:.4f}, "
-              f"clock {groups['Clock'][3] * 1e3:.4f})")
-    if len(cell_mw) == len(RUNS) and cell_mw["workload"] > 0:
-        ratio = 100.0 * cell_mw["idle"] / cell_mw["workload"]
+        text = log.read_text()
+        for name in RUNS:
+            result, problems = parse_power(text, name, corner == args.corner)
+            for problem in problems:
+                item(False, f"{corner}: {problem}, see {log}")
+            if not problems:
+                reports[corner, name] = result
+    if len(reports) != len(corners) * len(RUNS):
+        stop("power reports incomplete")
+
+    # ANNOTATION
+    # A pin that the SAIF of a run does not name keeps the activity of the run before,
+    # so the share counts only the pins that each run's own file annotated.
+    failed_before = failed
+    for (corner, name), result in reports.items():
+        pins = result["annotation"]["saif"] + result["annotation"]["unannotated"]
+        pin_share = 100.0 * result["annotation"]["read"] / pins if pins else 0.0
+        item(pin_share >= MIN_ANNOTATED_PCT,
+             f"{name} at {corner}: its SAIF annotated {result['annotation']['read']} of {pins} pins "
+             f"({pin_share:.1f}%, at least {MIN_ANNOTATED_PCT:g}%)")
+    figures = {}
+    for name in RUNS:
+        result = reports[args.corner, name]
+        nets = result["nets"]
+        counted = sum(nets.values())
+        with_activity = nets["simulated"] + nets["clock"]
+        net_share = 100.0 * with_activity / counted if counted else 0.0
+        without = ", ".join(f"{cell} {count}" for cell, count in sorted(result["none_by_cell"].items()))
+        item(net_share >= MIN_ANNOTATED_PCT,
+             f"{name}: activity on {with_activity} of {counted} nets ({net_share:.1f}%, at least {MIN_ANNOTATED_PCT:g}%), "
+             f"{nets['clock']} of them from the clock definition; none on {nets['none']} nets driven by "
+             f"{without or 'no cell'}, {nets['undriven']} undriven")
+        figures[name] = {"window_ns": list(windows[name]), "nets_annotated_pct": round(net_share, 2)}
+    if failed > failed_before:
+        stop("activity incomplete, so no power figures are given")
+
+    # FIGURES
+    # Macros and pads are taken off the totals, which leaves the standard cells.
+    for name in RUNS:
+        power = reports[args.corner, name]["groups"]
+        leakage = reports[LEAKAGE_CORNER[0], name]["groups"]
+        cells = standard_cells(power)
+        figures[name].update({f"cell_{column}_mw": round(cells[column], 4) for column in COLUMNS})
+        figures[name]["macro_mw"] = round(power["Macro"]["total"], 4)
+        figures[name]["cell_leakage_ss_mw"] = round(standard_cells(leakage)["leakage"], 4)
+        figures[name]["macro_leakage_ss_mw"] = round(leakage["Macro"]["leakage"], 4)
+        print(f"FIGURE {name}_cell_power_mw {cells['total']:.4f}")
+
+    power_voltage, power_temperature = corners[args.corner]["conditions"]
+    macro_text = " and ".join(f"{volts:g} V, {degrees:g} C" for volts, degrees in sorted(macro_conditions))
+    print(f"\npower at {args.corner} ({power_voltage:g} V, {power_temperature:g} C), "
+          f"leakage at {LEAKAGE_CORNER[0]} ({voltage:g} V, {temperature:g} C)")
+    print(f"macros from their typical view ({macro_text}) at both corners, so their figures are estimates")
+    unannotated_macros = sorted({cell for name in RUNS for cell in reports[args.corner, name]["none_by_cell"]
+                                 if cell in MACROS})
+    if unannotated_macros:
+        print(f"the read data of {', '.join(unannotated_macros)} has no activity, so its switching is left out "
+              "of the macro figure")
+    print()
+    rows = (
+        ("window (ns)", lambda f: f"{f['window_ns'][0]:.1f} to {f['window_ns'][1]:.1f}"),
+        ("nets with activity", lambda f: f"{f['nets_annotated_pct']:.1f}%"),
+        ("standard cells, internal (mW)", lambda f: f"{f['cell_internal_mw']:.3f}"),
+        ("standard cells, switching (mW)", lambda f: f"{f['cell_switching_mw']:.3f}"),
+        ("standard cells, leakage (mW)", lambda f: f"{f['cell_leakage_mw']:.3f}"),
+        ("standard cells, total (mW)", lambda f: f"{f['cell_total_mw']:.3f}"),
+        ("macros, estimate (mW)", lambda f: f"{f['macro_mw']:.3f}"),
+        (f"standard-cell leakage at {LEAKAGE_CORNER[0]} (mW)", lambda f: f"{f['cell_leakage_ss_mw']:.3f}"),
+        (f"macro leakage at {LEAKAGE_CORNER[0]}, estimate (mW)", lambda f: f"{f['macro_leakage_ss_mw']:.3f}"),
+    )
+    print(f"    {'':40s}" + "".join(f"{name:>18s}" for name in RUNS))
+    for label, show in rows:
+        print(f"    {label:40s}" + "".join(f"{show(figures[name]):>18s}" for name in RUNS))
+    print()
+    (work / "power.json").write_text(json.dumps({"corner": args.corner, "leakage_corner": LEAKAGE_CORNER[0],
+                                                 "runs": figures}, indent=1) + "\n")
+
+    # IDLE RATIO
+    workload = figures["workload"]["cell_total_mw"]
+    if workload > 0:
+        ratio = 100.0 * figures["idle"]["cell_total_mw"] / workload
         print(f"FIGURE idle_ratio_pct {ratio:.2f}")
         item(ratio <= args.limit, f"idle standard-cell power {ratio:.2f}% of the workload's, limit {args.limit:g}%")
     else:
-        item(False, "idle ratio: a run's power is missing or the workload's is zero")
+        item(False, "idle ratio: the workload's standard-cell power is zero")
 
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
