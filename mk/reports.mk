@@ -1,0 +1,9 @@
+# LAYOUT REPORTS
+# Both read the final layout of BUILD as it stands and never remake it. The path report
+# times it at SS for setup and at FF for hold, and writes BUILD/reports/paths.rpt.
+.PHONY: paths lane-size
+paths:
+	python3 scripts/path_report.py $(BUILD) --sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --threads $(THREADS)
+
+lane-size:
+	python3 scripts/lane_size.py $(BUILD) --platform $(PLATFORM_DIR)
