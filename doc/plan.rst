@@ -33,10 +33,10 @@ Units
      - modules
      - work
    * - input stages
-     - ``ref_inbuf``, ``mask_inbuf``
+     - ``ref_inbuf``, ``mask_inbuf``, each on a ``fifo``
      - small FIFOs on the west and north edges, on the free-running clock
    * - command queue
-     - ``cmd_queue``
+     - ``cmd_queue`` on a ``fifo``
      - four commands with their bit depth, field checks
    * - control
      - ``pipe_ctrl``
@@ -48,13 +48,13 @@ Units
      - ``ref_buffer`` with four ``sram_256x128``
      - read and write ports of both references, segment registers
    * - horizontal lanes
-     - ``hfilter_lane`` (``LANES`` copies)
+     - ``hfilter_lane`` (``LANES`` copies), each with a ``tap_sum``
      - tap select, 8 products, ``InterRound0``
    * - vertical window
      - ``vwindow``
      - 8 rows x 16 columns x 16 bits per reference in flops, vertical tap select
    * - vertical lanes
-     - ``vfilter_lane`` (``LANES`` copies)
+     - ``vfilter_lane`` (``LANES`` copies), each with a ``tap_sum``
      - 8 products, ``InterRound1``
    * - blend
      - ``blend``, ``mask_buffer`` with two ``sram_256x32``, ``chroma_mask``
@@ -68,6 +68,10 @@ Units
    * - wrappers
      - ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - kit macros and cells
+   * - shared modules
+     - ``fifo``, ``tap_sum``
+     - four-entry register queue with a registered ready; the Booth rows, carry-save tree,
+       carry-save registers and final add of the eight products of a lane
 
 ``LANES`` is 2. The review of the plan showed that 3 lanes only pay with horizontal lanes
 that take a second segment in one cycle and vertical lanes with their own phase, and the
@@ -188,7 +192,8 @@ The other reads of a pair are timed from its reference 1 slot:
 
 The depth assertion counts unstalled cycles from the first read of each pair in its period
 (reference 0) to the beat's entry into the output buffer. It allows 15, and the design
-takes 14.
+takes 14. The assertions start once a clock edge has seen the core reset, so a simulation
+from a random start state checks nothing before its first reset.
 
 Stage tokens
 ~~~~~~~~~~~~
