@@ -122,13 +122,16 @@ clocks: $(BUILD)/6_final.odb
 	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS)
 
 # SIGN-OFF RUN
-# The whole sign-off command on the final GDS, in a folder of its own, then the project's own
-# clock report and checks. All run, and any one failing fails the target.
+# The hand-off views are cut first, because the sign-off command compares the committed
+# views with them. Then the whole sign-off command on the final GDS, in a folder of its own,
+# the view check, the project's own clock report and checks. All run, and any one failing
+# fails the target.
 SIGNOFF_OUT ?= build/signoff_full
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	$(VIEWS_CHECK) || status=1; \
 	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
@@ -169,3 +172,14 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt: $(VIEWS_SOURCE)/scan_chains.txt
 .PHONY: views
 views: $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
 	$(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.spef .gds _scan_chains.txt)
+
+# The views are checked against the layout they were cut from: the abstract's outline and
+# pins against the final DEF, and the models' port timing at SS and FF against flat timing
+# of the final netlist with its parasitics.
+VIEWS_CHECK = python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_SOURCE)/6_final.def \
+	--netlist $(VIEWS_SOURCE)/6_final.v --spef $(VIEWS_SOURCE)/6_final.spef --sdc $(SDC_FUNC) \
+	--platform $(PLATFORM_DIR) --work $(BUILD)/views_check --threads $(THREADS)
+
+.PHONY: views-check
+views-check: views
+	$(VIEWS_CHECK)
