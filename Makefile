@@ -17,7 +17,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: help
 help:
-	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv early views own-checks random-start power paths lane-size ci signoff"
+	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv early views views-check own-checks random-start power paths lane-size ci signoff"
 
 # VECTORS AND RTL
 .PHONY: cases lint bench

@@ -1,52 +1,93 @@
 Waterbuck-MCP integration notes
 ===============================
 
-Waterbuck-MCP is delivered as a hard macro of 128.952 x 191.43 um for ASAP7, with six
-SRAM macros inside, routed on M1 to M7 and with its power grid on M8 and M9. The ports
-and registers are those of the Waterbuck-MCP interface specification (Ports, Registers),
-and the floorplan is that of the Waterbuck-MCP plan (Floorplan). These notes cover what
-the chip team needs to place, connect and time the block.
+Waterbuck-MCP is delivered as an ASAP7 hard macro of 128.952 x 191.43 um with six SRAM
+macros inside. Its signals are routed on M1 to M7, and its power grid ends in supply pins
+on M9. The ports and registers are those of the Waterbuck-MCP interface specification
+(Ports, Registers), and the floorplan is that of the Waterbuck-MCP plan (Floorplan). These
+notes are for the chip team that places, connects and times the block.
+
+Figures marked ``be-2`` come from that run, the routed layout that the README's status
+refers to. They will be refreshed from the final run.
 
 Views
 -----
 
-``make views`` writes every view into ``BUILD/views`` from the final routed database.
-Each Liberty model is written in a session that has only that corner's cell libraries
-loaded, because with both corners loaded the fast model takes the slow clock-to-output.
-``VIEWS_SOURCE=FOLDER`` cuts the views from the final files of another build folder.
+``make views`` writes every view into ``BUILD/views`` from the final routed database, and
+``VIEWS_SOURCE=FOLDER`` cuts them from the final files of another build folder. Each
+timing model is written in a session that has only its own corner's cell libraries loaded,
+because with both corners loaded the fast model takes the slow clock-to-output and hides
+hold misses at the top. The models are written from the functional constraints without
+``set_driving_cell``, because some model writers fold the driver of the ``clk`` port into
+every arc (about 25 ps on ASAP7), and the top counts its own driver again. For ``be-2`` we
+also wrote the SS model with the line kept, and it came out identical, so the present
+writer does not fold the driver in. Dropping the line keeps the models independent of that.
+
+The abstract and the two models are committed in ``views/``. Every sign-off run builds the
+views again and compares the committed copies with the new ones, within 1% or 0.5 ps on
+Liberty figures, so the committed views come from the layout that the run judged. Two runs
+of ``make views`` on the same database, and runs on 2 and 4 threads, gave identical files.
+The writer's stamp line is taken off every view for that reason.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - content
+     - corner
+     - made from
+     - leaves out
    * - ``waterbuck_mcp.gds``
-     - the full layout, cells merged
+     - none
+     - final DEF merged with the cells' and macros' layouts
+     - nothing
    * - ``waterbuck_mcp.lef``
-     - abstract, ``CLASS BLOCK``, pins and supply pins, every used layer obstructed over
-       the whole outline
+     - none
+     - final database
+     - everything but the outline, the pins and the obstructions (an abstract)
    * - ``waterbuck_mcp_ss.lib``
-     - timing model at SS, 0.63 V, 100 C
+     - SS, 0.63 V, 100 C
+     - final database and SPEF, functional constraints without drivers
+     - shift mode and every internal path. The SRAMs are typical views only
    * - ``waterbuck_mcp_ff.lib``
-     - timing model at FF, 0.77 V, 0 C
+     - FF, 0.77 V, 0 C
+     - as the SS model
+     - as the SS model
    * - ``waterbuck_mcp.v``
-     - scan-inserted netlist after routing, without taps and fillers, no supply pins
+     - none
+     - final database
+     - taps and fillers, supply pins
    * - ``waterbuck_mcp_scan_chains.txt``
-     - chain definition
+     - none
+     - scan stitching
+     - nothing
    * - ``waterbuck_mcp_func.sdc``, ``waterbuck_mcp_shift.sdc``
-     - the block's constraints of both modes, as the layout was timed with them
+     - SS
+     - the block's constraints of both modes as the layout reads them
+     - nothing. The port budgets refer to one register nearest the mean clock arrival at SS
    * - ``waterbuck_mcp.spef``
-     - parasitics of the final extraction
+     - one extraction corner
+     - final extraction
+     - nothing
 
-The netlist, the SPEF and the constraints serve flat timing of the chip with the block's
-own registers. The models serve timing at the top with the block as one cell.
+The netlist, the SPEF and the constraints serve flat timing of the chip, and the models
+serve timing at the top with the block as one cell. The GDS, the netlist and the SPEF are
+built and never committed.
 
-Pins
-----
+Placement
+---------
 
-Positions are in um from the lower left corner of the outline, along the edge. Signal
-pins on the west and east edges use M4 and M6 in turn, and those on the north and south
-edges M5 and M7.
+- The abstract is ``CLASS BLOCK`` with its origin at the lower left corner of the outline.
+  It declares no symmetry, so the block is placed in R0, with the reference port facing
+  west and the prediction port facing east.
+- The block's own rows stop 2.16 um inside the outline. We advise a placement halo of
+  2.16 um all round, because the west edge carries 268 pins at a pitch of 0.70 um and the
+  top's buffers and wires need room to fan them out.
+- The abstract obstructs M1 to M9 over the whole outline. The top routes no signal across
+  the block, and every pin is reached from outside the outline on its own layer.
+
+Positions are in um from the lower left corner, along the edge (``be-2``). Signal pins on
+the west and east edges use M4 and M6 in turn, and those on the north and south edges M5
+and M7.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +117,7 @@ edges M5 and M7.
      - ``rst_n``
      - x 75.0
    * - south
-     - AHB-Lite ports and ``hclk``, ``hresetn``
+     - AHB-Lite ports with ``hclk`` and ``hresetn``
      - x 2.0 to 74.0
    * - south
      - ``scan_en``, ``scan_out``
@@ -85,23 +126,29 @@ edges M5 and M7.
      - ``scan_mode``, ``scan_in``
      - x 122.8 to 126.9
 
-The abstract obstructs M1 to M9 over the whole outline, so the top routes no signal
-across the block. Every port must be reached at its pin from outside the outline.
-
-Supplies
---------
+Supplies and static drop
+------------------------
 
 ``VDD`` and ``VSS`` are pins on M9, six straps each, 1.6 um wide at a pitch of 21.6 um,
-running from y 2.151 to y 189.279. ``VDD`` straps start at x 5.96 and ``VSS`` straps at
-x 3.36. The top must join them from above, or with M9 straps laid exactly on them,
-because the rest of M9 is obstructed.
+running from y 2.151 to y 189.279. The ``VDD`` straps start at x 5.96 and the ``VSS``
+straps at x 3.36. The top must lay its own M9 straps exactly on them, on the same pitch and
+offsets, because the rest of M9 is obstructed.
+
+The block's static drop is judged against the specification's 3% per rail, with the M9
+pins as ideal sources along their whole length, the workload's activity and the
+specification's SRAM figures (2.5 mW for each 256x128 macro and 0.8 mW for each 256x32).
+In ``be-2`` it read 2.42% on ``VDD`` (16.9 mV at 0.7 V) and 2.24% on ``VSS``, both at the
+mask buffers. The drop of the top's grid up to the M9 pins adds to it. The chip's budget
+must therefore leave the block its 3% of each rail and size the top's grid for the
+remainder, and the top must join every strap over its length as the analysis assumed. The
+block's grid is described in the Waterbuck-MCP plan (Power grid).
 
 Clocks
 ------
 
-Both clocks enter on the south edge. The insertion delay is that of the models' clock
-tree arcs at a 0 ps input slew. The models carry the block's derates of 5% on cells and
-nets, so early and late differ by the skew of the tree and the derates together.
+Both clocks enter on the south edge and are asynchronous to each other. Each drives its
+own tree inside the block from the pin, so the top delivers a clock to the pin and
+balances its tree against the insertion delay below.
 
 .. list-table::
    :header-rows: 1
@@ -110,82 +157,144 @@ nets, so early and late differ by the skew of the tree and the derates together.
      - mode
      - period (ps)
      - setup, hold uncertainty (ps)
-     - insertion at SS, early and late (ps)
-     - insertion at FF, early and late (ps)
+     - mean arrival at the port registers, SS and FF (ps)
+     - model arcs at SS, early and late (ps)
+     - model arcs at FF, early and late (ps)
    * - ``clk``
      - func
      - 888
      - 27, 8
-     - 232, 331
-     - 141, 198
+     - 293.4, 176.9
+     - 232.1, 331.1
+     - 141.0, 198.2
    * - ``hclk``
      - func
      - 2,500
      - 75, 8
-     - 84, 96
-     - 50, 57
+     - 103.1, 60.7
+     - 84.4, 95.7
+     - 50.4, 57.3
    * - ``clk``, ``hclk``
      - shift
      - 5,000, in phase
      - 75, 8
      - as func
-     - as func
+     - none
+     - none
 
-``clk`` and ``hclk`` are asynchronous. Every crossing inside the block is bounded to one
-core period, and ``rst_n`` enters a two-flop synchronizer, so the top needs no timing
-relation between the clocks and ``rst_n`` needs no edge alignment.
+The mean arrival at the port registers is the sign-off figure of ``be-2``, with 5% derates,
+midway between early and late. The skew of the port registers around it was 11.1 ps for
+``clk`` and 1.7 ps for ``hclk`` at SS. The model arcs are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables at a 0 ps clock slew. They span every register of the
+block, and carry no derate.
+
+Every crossing inside the block is bounded to one core period, and ``rst_n`` enters a
+two-flop synchronizer, so the top needs no timing relation between the clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - while it is asserted
+   * - ``rst_n``, asynchronous, active low
+     - 16 ``clk`` and 4 ``hclk`` cycles, whichever is longer (14.2 ns at the specified
+       clocks)
+     - ``ref_ready``, ``cmd_ready``, ``mask_ready`` and ``pred_valid`` are 0, beats in
+       flight are lost, and the AHB-Lite slave keeps working with ``STATUS.CORE_READY`` at 0
+   * - ``hresetn``, synchronous to ``hclk``, active low
+     - 4 ``hclk`` cycles (10 ns)
+     - ``hreadyout`` is 1, the core finishes accepted commands, and ``cmd_ready`` is 0 at
+       the latest 8 ``clk`` cycles after ``hresetn`` falls
+
+After either reset ``cmd_ready`` stays 0 until the fabric side has sent its ``CTRL`` value
+to the core again. ``ENABLE`` resets to 0, so software writes ``CTRL`` to start the block.
+``rst_n`` needs no edge alignment to either clock. ``hresetn`` is an AHB-Lite input with
+the port budget below. The full rules are in the Waterbuck-MCP interface specification
+(Resets).
 
 Port budgets
 ------------
 
 The budgets are the specification's, given as the delay outside the block, maximum then
-minimum. The block's constraints take them from the clock edge as it arrives at the
-block's registers (a register near the mean arrival is the reference pin), not from the
-edge at the ``clk`` pin. Inputs are driven by ``BUFx2_ASAP7_75t_L``, and every output has a
-4 fF load.
+minimum. The block's constraints measure them from the clock edge as it arrives at the
+block's port registers (the mean arrival of Clocks), not from the edge at the clock pin.
+A top whose tree is balanced to the block's port registers therefore sees the same edge at
+its own flops. Inputs were driven by ``BUFx2_ASAP7_75t_L`` in sign-off, and every output
+has a 4 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
      - input (ps)
      - output (ps)
    * - ``ref_*`` (west)
+     - func
      - ``clk``
      - 445, 0
      - 445, 0
    * - ``cmd_*``, ``mask_*`` (north)
+     - func
      - ``clk``
      - 355, 0
      - 355, 0
    * - ``pred_*`` (east)
+     - func
      - ``clk``
      - 400, 0
      - 400, 0
-   * - AHB-Lite (south)
+   * - AHB-Lite with ``hresetn`` (south)
+     - func
      - ``hclk``
      - 1,250, 0
      - 1,250, 0
-   * - every port, shift mode
-     - ``clk`` or ``hclk``
+   * - ``rst_n``, ``scan_in``
+     - func
+     - none
+     - at most 888 without clock latency, no hold requirement
+     - none
+   * - every port
+     - shift
+     - ``clk``, or ``hclk`` for AHB-Lite
      - 1,250, 0
      - 1,250, 0
 
-``rst_n`` and ``scan_in`` are bounded by a maximum delay of 888 ps without clock latency,
-and have no hold requirement. Every core input is registered at its edge and every
-output comes from a register, apart from ``scan_out``, which ``scan_mode`` gates.
+Every core input is registered at its edge, and every output comes from a register, apart
+from ``scan_out``, which ``scan_mode`` gates.
 
-The models were written from the functional constraints without the ``set_driving_cell``
-lines, because the model would otherwise add the driver's delay to every arc and the top
-counts its own driver again. They hold the functional mode only, with ``scan_mode`` and
-``scan_en`` at 0. ``scan_out``, ``scan_en`` and ``scan_mode`` therefore have no arcs, and
-neither have the inputs that the block never reads (``htrans[0]``, ``hwdata[31:7]``,
-``ref_data[255:240]``). Shift timing at the top is checked flat, with the netlist, the SPEF
-and the shift constraints.
+Timing models
+-------------
 
-Clock to output, read from the models in OpenSTA with the clocks propagated (so that the
-models' clock tree arcs count), a 20 ps input slew and a 4 fF load:
+The models hold the functional mode only, with ``scan_mode`` and ``scan_en`` at 0.
+``scan_out``, ``scan_en`` and ``scan_mode`` therefore have no arcs, and neither have the
+inputs that the block never reads (``htrans[0]``, ``hwdata[31:7]``, ``ref_data[255:240]``).
+Note the following when the top reads them:
+
+- The delay arcs (clock tree and clock to output) carry no derate, so the top's own
+  derate on the block instance applies to them. The setup and hold arcs of the inputs
+  already hold the block's 5% and are not derated again. With the block's derates set on
+  the instance, the models agree with flat timing (see View check).
+- The arcs of ``rst_n`` and ``scan_in`` are setup checks against ``clk`` at its pin, and
+  include the clock insertion. A top that bounds these inputs with
+  ``-ignore_clock_latency``, as the block does, reads them about 260 ps (SS) and 160 ps
+  (FF) too optimistic on the model. Time them as setup to ``clk``, or flat.
+- The models leave out exceptions that name ``-to`` or ``-through``. In this block these
+  are only the bounds on the crossings between ``clk`` and ``hclk``, which no port arc
+  passes.
+- The SRAMs have a typical view only, which stands in at SS and at FF with a derate of
+  10%. Every figure that passes through a macro is therefore an estimate, among them the
+  models' minimum period of ``clk`` (874 ps at SS, 501 ps at FF). The port arcs start and
+  end at flops, not at the macros.
+- The platform has one extraction corner, so the same parasitics serve both models.
+
+Clock to output, read from the models alone in OpenSTA with the clocks propagated, a
+20 ps slew at the clock pins, a 4 fF load and no derate (``be-2``):
 
 .. list-table::
    :header-rows: 1
@@ -221,26 +330,97 @@ models' clock tree arcs count), a 20 ps input slew and a 4 fF load:
      - 194.8
      - 110.7
 
-These include the clock insertion of the table above.
+These include the clock insertion.
 
-Power and IR drop
------------------
+View check
+----------
 
-The block's static drop is judged against the specification's 3% per rail, with the M9
-supply pins as the feed and the SRAMs drawing the specification's figures for the
-analysis: 2.5 mW for each of the four 256x128 macros and 0.8 mW for each of the two
-256x32 macros, 11.6 mW in all. The grid of the top adds its own drop on the way to the
-M9 pins, and the two add up. The chip's drop budget must therefore leave the block its
-3%, and the top's grid is sized for the remainder. The design of the block's grid is in
-the Waterbuck-MCP plan (Power grid).
+``scripts/check_views.py`` checks the views against the layout they were cut from, and
+``make signoff`` runs it after the views are built (``make views-check`` runs it alone).
+It compares the abstract's outline with the final DEF's die area, and every pin's name,
+layer, edge and shapes with the DEF's pins. It then times both models against the final
+netlist with its SPEF, flat, at the same corner in OpenSTA. Both sides get one SDC, the
+functional constraints without drivers and with the port budgets taken from each clock at
+its pin, where the models' arcs start. Every port gets a 20 ps slew and every output
+4 fF. For every port it compares the setup and hold slack of an input, and the late and
+early slack of an output. A port that is timed on one side only fails.
 
-Scan chains
------------
+Because a model cannot leave its own clock insertion out of a setup arc, ``rst_n`` and
+``scan_in`` are timed there as inputs on ``clk``, in place of the bound without clock
+latency (see Timing models).
 
-The block has 16 chains, clocked by ``clk`` and ``hclk`` and shifted at 200 MHz in shift
-mode (``scan_mode`` 1). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop passes
-``QN`` on, so a chain inverts its data once for each flop. Where a chain passes from
-``clk`` to ``hclk`` flops, a lockup latch clocked by ``clk`` is inserted.
+The model may read at most 1 ps better and at most 10 ps worse than flat timing. The
+figures come from what makes a model differ from the flat netlist:
+
+- Table interpolation. The setup and hold tables have 20 ps among their slew indexes, so
+  they need no interpolation at the check's slew. The clock-to-output tables are indexed
+  at 0 and 40 ps of clock slew and at 0.6 and 5.8 fF of load, so the check's point is
+  interpolated in both. It moved the outputs by at most 0.8 ps, which the top sees too
+  between index points.
+- Driving cell and load. Neither side has a driving cell, and both see the same ramp and
+  load, so they add nothing here.
+- Boundary slew. The flat netlist carries the port's ramp through the input buffer and
+  its extracted net, and the model reads the same slew from its tables. They agreed
+  within 0.13 ps.
+- Merging. A model keeps one arc per port and edge for every register that the port
+  reaches. On the address inputs ``haddr[11:4]`` (setup) and on ``ref_valid``,
+  ``cmd_valid`` and ``mask_valid`` (hold), the model reads up to 7.9 ps (SS) and 4.7 ps
+  (FF) worse than the worst flat path. We did not trace this further. It is always on the
+  safe side.
+
+The 1 ps bound on optimism covers the interpolation with some margin and stays well under
+the 8 ps hold uncertainty, so an optimistic model within it hides no real miss. The 10 ps
+bound on pessimism covers the merging, and is about 1% of the core period. A model worse
+than that would cost the top real margin and calls for a look.
+
+Results on ``be-2`` (model slack minus flat slack, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup (454 ports)
+     - input hold (437 ports)
+     - output late (79 ports)
+     - output early (79 ports)
+   * - SS
+     - -7.90 to +0.11
+     - -7.84 to +0.13
+     - -0.14 to +0.07
+     - -0.80 to -0.06
+   * - FF
+     - -4.72 to +0.08
+     - -3.92 to +0.03
+     - -0.42 to -0.06
+     - -0.28 to -0.01
+
+The abstract matched the DEF on all 597 pins (595 signal pins and the two supplies). The
+check was seen to fail on a copy of the views with ``pred_valid`` moved to the north edge
+and the late ``cmd_ready`` arc at SS lowered by 5 ps:
+
+.. code-block:: text
+
+   FAIL pin pred_valid is on the north edge in the LEF and on the east edge in the DEF
+   FAIL SS late cmd_ready: model slack 63.88 ps, flat 58.72 ps (+5.16 ps)
+   views: FAIL, 2 findings
+
+Scan
+----
+
+The block has 16 chains, clocked by ``clk`` and ``hclk``. In shift mode ``scan_mode`` is 1,
+both clocks run in phase at 5 ns, and ``scan_en`` at 1 shifts every chain from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while ``scan_mode`` is 0. The clock
+gates let the clock through while ``scan_en`` is 1.
+
+- Chain 0 holds 658 flops and the others 657 (``be-2``).
+- Where a chain passes from ``clk`` flops to ``hclk`` flops, a lockup latch (``DLLx1``)
+  clocked by ``clk`` is inserted. In ``be-2`` chain 15 holds the only one.
+- Every flop passes ``QN`` on, so a chain inverts its data once for each flop. Chain 0
+  (658 flops) therefore delivers its data unchanged, and chains 1 to 15 (657 flops)
+  deliver it inverted.
+
+Shift timing at the top must be checked flat, with the netlist, the SPEF and the shift
+constraints (``waterbuck_mcp_shift.sdc``), because the models hold no shift arcs.
 
 The chain file begins with two comment lines (``#``). Each chain has a header line, then
 one line for each element in shift order, from ``scan_in`` to ``scan_out``:
@@ -257,19 +437,41 @@ one line for each element in shift order, from ``scan_in`` to ``scan_out``:
      - instance name as in the netlist, clock (``clk`` or ``hclk``), kind (``flop`` or
        ``lockup``)
 
-In this build chain 0 holds 658 flops, the others 657, and chain 15 holds the only
-lockup latch.
+Ordering rules at the ports
+---------------------------
 
-What the views rest on
-----------------------
+The block relies on its neighbours to keep these rules. The outcomes of breaking them are
+given in the Waterbuck-MCP interface specification (Reference windows, Masks, Commands).
 
-- The SRAMs have a typical view only, which stands in at SS and at FF with a derate of
-  10%. Every timing figure that passes through a macro, and the models' minimum period of
-  ``clk`` (874 ps at SS, 501 ps at FF), is therefore an estimate. The port arcs start and
-  end at flops, not at the macros.
-- The platform has one extraction corner. The same parasitics serve both models.
-- The models leave out exceptions that name ``-to`` or ``-through``. In this block
-  these are only the bounds on the crossings between ``clk`` and ``hclk``, which no port
-  arc passes.
-- The abstract and the models describe the routed block at the state of the build they
-  were cut from. The README gives its sign-off status.
+The reference fetch unit (west port) must keep these:
+
+- The windows of one reference use the halves in turn, half 0 first after a core reset,
+  and the n-th sub-block that reads reference x reads half ``n % 2`` of it.
+- Every window of a sub-block is sent before any window of the next sub-block. The two
+  windows of a compound sub-block may be interleaved word by word. Breaking this rule can
+  deadlock the west buffer, which sets ``ERROR.ORDER``, and only a core reset clears it.
+- A single-reference sub-block (mode 0) reads reference 0 only, and no window of
+  reference 1 is sent for it.
+- ``ref_last`` marks the last word of a window. The block does not count words.
+- At 8 bits every sample is below 256.
+
+The mode-info stage (north port) must keep these:
+
+- Masks are sent in the order of the wedge sub-blocks that use them, 64 words each in
+  order, because the port has no address and every 64 accepted words make one mask.
+- The four luma difference-weighted sub-blocks of a 32x32 luma area are sent before their
+  Cb and Cr sub-blocks, and no other luma difference-weighted sub-block comes between
+  them.
+- A command with a new bit depth is sent only after ``STATUS`` shows ``CORE_READY`` with
+  the new ``CORE_DEPTH10``, because the core copies ``DEPTH10`` into each command as it
+  accepts it.
+
+A window or a mask may be completed before or after its command. The receiver on the east
+port may hold ``pred_ready`` low for any time, and loses no throughput while the beats are
+at least four cycles apart.
+
+Power
+-----
+
+The idle and sustained power figures of the block come from the sign-off run of ``be-2``,
+with the activity of the testbench's own ``idle`` and ``workload`` runs.

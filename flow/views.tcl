@@ -6,6 +6,19 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $views
 
+# The writer's first line names the program and its build. It is taken off every view, so
+# that the committed views stay equal to the built ones whatever program cut them.
+proc drop_stamp {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[regexp {^(#|/\*) generated-by: [^\n]*\n} $text stamp]} {
+    set file [open $path w]
+    puts -nonewline $file [string range $text [string length $stamp] end]
+    close $file
+  }
+}
+
 # LIBRARIES
 # Only this corner's cells are read. With both corners loaded, the fast model takes the
 # slow clock-to-output, which would hide hold misses at the top.
@@ -51,12 +64,14 @@ define_scene model -mode model -liberty $scene_libs
 # TIMING MODEL
 set lib_name ${top}_[string tolower $corner]
 write_timing_model -scene model -library_name $lib_name -cell_name $top $views/$lib_name.lib
+drop_stamp $views/$lib_name.lib
 
 # CORNER-FREE VIEWS
 # The abstract, the netlist and the constraints are the same at every corner, so only the
 # slow session writes them.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  drop_stamp $views/$top.lef
 
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
@@ -67,12 +82,15 @@ if {$corner eq "SS"} {
     }
   }
   write_verilog -remove_cells $physical_only $views/$top.v
+  drop_stamp $views/$top.v
 
   # The constraints are written as the layout reads them, drivers included, with the port
-  # budgets taken to this layout's registers.
+  # budgets taken to this layout's registers. The reference register is the one nearest the
+  # mean clock arrival at SS, since only the slow corner is loaded here.
   foreach mode {func shift} {
     read_sdc -mode $mode $::env(SDC_[string toupper $mode])
     define_scene ${mode}_view -mode $mode -liberty $scene_libs
     write_sdc -mode $mode $views/${top}_$mode.sdc
+    drop_stamp $views/${top}_$mode.sdc
   }
 }

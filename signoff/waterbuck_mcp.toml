@@ -79,3 +79,16 @@ modes = ["shift"]
 from = ["u_regs.*"]
 to = ["scan_out"]
 reason = "in shift mode the tester drives clk and hclk in phase at 5 ns, and a chain that ends on an hclk flop reaches scan_out, which the shift constraints time on clk"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/waterbuck_mcp.lef"
+built = "$build/views/waterbuck_mcp.lef"
+
+[[rebuilt]]
+committed = "views/waterbuck_mcp_ss.lib"
+built = "$build/views/waterbuck_mcp_ss.lib"
+
+[[rebuilt]]
+committed = "views/waterbuck_mcp_ff.lib"
+built = "$build/views/waterbuck_mcp_ff.lib"
