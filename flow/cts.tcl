@@ -17,6 +17,7 @@ if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/cts.tcl]} {
 # is well below the platform's default for clock wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_CLOCK_LAYERS)
 set_wire_rc -clock -layer [lindex [split $::env(CTS_CLOCK_LAYERS) -] 0]
+file mkdir $build/reports
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of
@@ -40,8 +41,10 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # TREE
 # The clock enters at the middle of the south edge. The tree builder buffers the trunk to
-# the root gates at the centre and builds a subtree below each gate.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+# the root gates at the centre and builds a subtree below each gate. It puts a root buffer
+# on every gated net as well, so it gets a list to size them by load. A single BUFx16f as
+# root buffer landed on some 1,400 gated nets of eight flops or fewer.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none {*}$tree_options
 report_cts
@@ -166,6 +169,7 @@ read_modes 1
 estimate_parasitics -placement
 report_scenes tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+report_hold_misses cts $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -166,12 +166,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 set south_pins [get_ports {clk rst_n hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
   hreadyout hresp hrdata* scan_*}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-set middle [expr {$die_y1 / 2.0}]
-set half_span [expr {$::env(PRED_PIN_SPAN) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports pred_*] \
-  -region right:[expr {$middle - $half_span}]-[expr {$middle + $half_span}]
-set cmd_start [expr {$core_x0 + 0.35 * $core_width}]
-set mask_start [expr {$mask_x - 12.0}]
+set cmd_start [expr {$core_x0 + $::env(CMD_PIN_START) * $core_width}]
+set mask_start [expr {$mask_x - $::env(MASK_PIN_LEAD)}]
 set_io_pin_constraint -pin_names [get_ports cmd_*] -region top:$cmd_start-$mask_start
 set_io_pin_constraint -pin_names [get_ports mask_*] -region top:$mask_start-[expr {$core_x1 - 0.5}]
 
@@ -198,6 +194,25 @@ foreach name $ref_ports {
     -force_to_die_boundary
   incr index
 }
+# The prediction port is spread over its span at mid-height of the east edge, alternating
+# M4 and M6. The pin placer bunched it into a quarter of the span when it was only
+# constrained to the region.
+set pred_ports {pred_valid pred_ready pred_last}
+set names {}
+foreach port [get_ports pred_data*] {
+  lappend names [get_name $port]
+}
+set pred_ports [concat $pred_ports [lsort -dictionary $names]]
+set pitch [expr {double($::env(PRED_PIN_SPAN)) / [llength $pred_ports]}]
+set pred_start [expr {$die_y1 / 2.0 - $::env(PRED_PIN_SPAN) / 2.0}]
+set index 0
+foreach name $pred_ports {
+  set layer [lindex $::env(PIN_HOR_LAYERS) [expr {$index % 2}]]
+  place_pin -pin_name $name -layer $layer -location "$die_x1 [expr {$pred_start + ($index + 0.5) * $pitch}]" \
+    -force_to_die_boundary
+  incr index
+}
+
 place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 2
 
 # ROUTING LAYERS

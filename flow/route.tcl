@@ -23,6 +23,7 @@ report_scenes global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+report_hold_misses global_route $::env(HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
@@ -45,6 +46,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
 report_scenes route
+report_hold_misses route $::env(HOLD_MARGIN)
 
 if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/route_repair.tcl]} {
   source $::env(HOOK_DIR)/route_repair.tcl

@@ -71,3 +71,20 @@ proc report_cells {stage} {
   puts [format "%s cells: %d, LVT %d, RVT %d, SLVT %d (%.1f%%)" $stage $total \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
 }
+
+# Endpoints under the hold margin in each scene, one line each: scene, pin, slack in ps.
+proc report_hold_misses {stage margin} {
+  global build
+  set report [open $build/reports/hold_misses_$stage.txt w]
+  puts $report "# scene pin slack_ps, hold slack under $margin ps before the repair of $stage"
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]
+    foreach path $paths {
+      set pin [get_full_name [get_property $path endpoint]]
+      puts $report [format "%s %s %.1f" $scene $pin [get_property $path slack]]
+    }
+    puts "$stage $scene: [llength $paths] endpoints under the hold margin"
+  }
+  close $report
+}

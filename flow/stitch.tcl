@@ -4,13 +4,25 @@ set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(round($::env(SCAN_BAND) * $dbu))}]
 set chain_count $::env(SCAN_CHAINS)
 
-# FLOPS BY CLOCK
-# Each clock's flops are taken in a snake over horizontal bands of the core,
-# and the clocks one after the other, so that few chains change clock.
+# FLOPS BY CLOCK AND GATE
+# The clocks are taken one after the other, so that few chains change clock.
+# Within a clock, the flops of each clock net (the output of one gate) stay
+# together in a snake over horizontal bands of the core, and the nets follow
+# the snake of their first flops. A shift hop between two gated subtrees sees
+# their skew, and chains in plain location order needed a hold buffer on most
+# scan inputs.
+proc snake_key {inst band} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {$y / $band}]
+  return [expr {$row * 1e9 + ($row % 2 ? -$x : $x)}]
+}
+
 set flops {}
 set flop_clock [dict create]
 foreach clock $::env(SCAN_CLOCKS) {
-  set keyed {}
+  set by_net [dict create]
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[$inst findITerm SI] eq "NULL"} {
@@ -20,15 +32,17 @@ foreach clock $::env(SCAN_CLOCKS) {
       error "flop [$inst getName] is clocked by [dict get $flop_clock $inst] and $clock"
     }
     dict set flop_clock $inst $clock
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $inst [expr {$row * 1e9 + $along}]]
+    dict lappend by_net [[$inst findITerm CLK] getNet] [list $inst [snake_key $inst $band]]
   }
-  foreach item [lsort -real -index 1 $keyed] {
-    lappend flops [lindex $item 0]
+  set nets {}
+  dict for {net keyed} $by_net {
+    set keyed [lsort -real -index 1 $keyed]
+    lappend nets [list [lindex $keyed 0 1] $keyed]
+  }
+  foreach net [lsort -real -index 0 $nets] {
+    foreach item [lindex $net 1] {
+      lappend flops [lindex $item 0]
+    }
   }
 }
 set scan_total 0

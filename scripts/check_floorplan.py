@@ -269,10 +269,7 @@ def main():
                   f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)} signal pins placed")
     hor = settings["PIN_HOR_LAYERS"].split()
     ver = settings["PIN_VER_LAYERS"].split()
-    middle = (die_y0 + die_y1) / 2
-    span = float(settings["PRED_PIN_SPAN"]) / 2
-
-    def side_check(label, prefixes, edge, layers, extra=None):
+    def side_check(label, prefixes, edge, layers):
         wrong = []
         for name, (pin_layers, location, _) in signal_pins.items():
             base = name.split("[")[0]
@@ -280,7 +277,7 @@ def main():
                 continue
             x, y = location
             on_edge = {"west": x - die_x0, "east": die_x1 - x, "north": die_y1 - y, "south": y - die_y0}[edge]
-            if on_edge > EDGE_SLACK or not pin_layers <= set(layers) or (extra and not extra(x, y)):
+            if on_edge > EDGE_SLACK or not pin_layers <= set(layers):
                 wrong.append(name)
         count = sum(1 for name in signal_pins if any(fnmatch.fnmatchcase(name.split("[")[0], p) for p in prefixes))
         results.check(f"pins {label}", count > 0 and not wrong,
@@ -288,12 +285,37 @@ def main():
 
     side_check("ref_*", ["ref_*"], "west", hor)
     side_check("cmd_* mask_*", ["cmd_*", "mask_*"], "north", ver)
-    side_check("pred_*", ["pred_*"], "east", hor, lambda x, y: abs(y - middle) <= span + 1.0)
+    side_check("pred_*", ["pred_*"], "east", hor)
     side_check("south", SOUTH_PORTS, "south", ver)
-    ref_y = [pin[1][1] for name, pin in signal_pins.items() if name.startswith("ref_") and pin[1]]
-    if ref_y:
-        spread = (max(ref_y) - min(ref_y)) / (die_y1 - die_y0)
-        results.check("ref_* spread", spread >= 0.8, f"ref_* pins cover {100 * spread:.0f}% of the west edge")
+
+    # PIN SPANS
+    # Every pin of a port lies within its planned stretch of the edge. Where the plan spreads
+    # a port over its stretch, the pins must also cover at least PIN_SPAN_FILL of it.
+    def span_check(label, prefix, axis, low, high, fill):
+        places = [pin[1][axis] for name, pin in signal_pins.items() if name.startswith(prefix) and pin[1]]
+        if not places:
+            results.check(f"{label} span", False, f"no placed {prefix}* pins")
+            return
+        outside = sum(1 for value in places if value < low - EDGE_SLACK or value > high + EDGE_SLACK)
+        cover = (max(places) - min(places)) / (high - low)
+        results.check(f"{label} span", outside == 0 and cover >= fill,
+                      f"{len(places)} pins from {min(places):.2f} to {max(places):.2f} um, planned "
+                      f"{low:.2f} to {high:.2f} um, {outside} outside, {100 * cover:.0f}% covered"
+                      + (f" (at least {100 * fill:.0f}%)" if fill else ""))
+
+    fill = float(settings["PIN_SPAN_FILL"])
+    middle = (die_y0 + die_y1) / 2
+    half_span = float(settings["PRED_PIN_SPAN"]) / 2
+    span_check("ref_*", "ref_", 1, die_y0, die_y1, fill)
+    span_check("pred_*", "pred_", 1, middle - half_span, middle + half_span, fill)
+    mask_name = find_one(components, settings["MASK0"], "fakeram7_256x32")
+    if mask_name is None:
+        results.check("cmd_* and mask_* spans", False, f"pattern {settings['MASK0']} names no mask buffer")
+    else:
+        mask_start = box(components[mask_name], sizes)[0] - float(settings["MASK_PIN_LEAD"])
+        cmd_start = core[0] + float(settings["CMD_PIN_START"]) * (core[2] - core[0])
+        span_check("cmd_*", "cmd_", 0, cmd_start, mask_start, 0.0)
+        span_check("mask_*", "mask_", 0, mask_start, core[2], 0.0)
     clk = signal_pins.get("clk")
     if clk and clk[1]:
         results.check("clk at the middle", abs(clk[1][0] - (die_x0 + die_x1) / 2) <= 2.0,
