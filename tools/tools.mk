@@ -123,17 +123,22 @@ clocks: $(BUILD)/6_final.odb
 
 # SIGN-OFF RUN
 # The hand-off views are cut first, because the sign-off command compares the committed
-# views with them. Then the whole sign-off command on the final GDS, in a folder of its own,
-# the view check, the project's own clock report and checks. All run, and any one failing
-# fails the target.
+# views with them. The whole sign-off command then runs on the final GDS in a folder of its
+# own, with its output in SIGNOFF_OUT.log, while the view check, the clock report and the
+# own checks run beside it. All run, and any one failing fails the target. SIGNOFF_FLAGS
+# passes more options to the command, such as --release or --record.
 SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
+	command_pid=$$!; \
 	$(VIEWS_CHECK) || status=1; \
 	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	wait $$command_pid || status=1; \
+	echo "=== sign-off command ($(SIGNOFF_OUT).log)"; cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
 # HAND-OFF VIEWS
