@@ -126,13 +126,15 @@ clocks: $(BUILD)/6_final.odb
 # views with them. The whole sign-off command then runs on the final GDS in a folder of its
 # own, with its output in SIGNOFF_OUT.log, while the view check, the clock report and the
 # own checks run beside it. All run, and any one failing fails the target. SIGNOFF_FLAGS
-# passes more options to the command, such as --release or --record.
+# passes more options to the command, such as --release or --record, and SIGNOFF_JOBS sets
+# its number of parallel jobs.
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
 	command_pid=$$!; \
 	$(VIEWS_CHECK) || status=1; \
 	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
