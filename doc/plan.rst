@@ -506,7 +506,7 @@ stall flop to the gates' enables is budgeted in the floorplan:
 
    * - item
      - estimate (ps)
-     - measured, ``be-2`` (ps)
+     - measured, ``be-3`` (ps)
    * - period
      - 888
      - 888
@@ -515,24 +515,26 @@ stall flop to the gates' enables is budgeted in the floorplan:
      - -27
    * - clock at the gate ahead of the stall flop
      - -150
-     - -201
+     - -211
    * - gate enable setup
      - -40
-     - -53
+     - -54
    * - left for the flop, wire across half the core and the enable logic
      - 671
-     - 607
-   * - used by the flop (91), the enable logic (272) and the wire (13)
+     - 596
+   * - used by the flop (86), the enable logic (281) and the wire (16)
      -
-     - 377
+     - 384
    * - slack
      -
-     - +231
+     - +212
 
 The measured column is the worst of the six root gates (``u_gate_blend``) on the final
-layout of run ``be-2`` at SS in ``func``, from ``make paths``. Its clock arrives 217 ps ahead
-of the stall flop's, of which 16 ps come back as the common path's pessimism. The other five
-gates have from 310 to 430 ps of slack.
+layout of run ``be-3`` at SS in ``func``, from ``make paths`` with the flow's extracted
+parasitics. Its clock arrives 222 ps ahead of the stall flop's, of which 11 ps come back as
+the common path's pessimism. The estimate took too little for the early clock at the gates
+and for their enable setup, and the enable logic and wire fit in what was left with 212 ps
+to spare. The other five gates have from 227 to 372 ps of slack.
 
 Modes
 -----
@@ -546,18 +548,19 @@ on the first stage of a synchronizer. Clock gates take ``scan_en`` as their test
 Sizes
 -----
 
-We planned the block at about 50,000 placed cells. The final layout of run ``be-2`` holds
-45,119 standard cells at ``LANES`` = 2, of which 29,288 came from synthesis. Synthesis
-flattens the design and only registers keep their module's name, so every other cell of the
-final netlist is given to what its output cone reaches: the registers whose inputs or clocks
-it drives, the macros and the ports. A cell is scaled when everything it reaches belongs to
-a lane, fixed when nothing does, and shared otherwise. The registers that belong to a lane
-are those of ``hfilter_lane`` and ``vfilter_lane``, the tap registers of ``vwindow``, the
-per-lane accumulators of ``position``, the operands, weights and outputs of ``blend``, and
-the reference 0 hold. The window rows, the segment registers, the chroma mask and the
-control do not depend on ``LANES``. ``make lane-size`` makes the count from a build folder.
+We planned the block at about 50,000 placed cells. The final layout of run ``be-3`` holds
+36,388 standard cells at ``LANES`` = 2 (taps and end cells aside), of which 27,516 came from
+synthesis. Synthesis flattens the design and only registers keep their module's name, so
+every other cell of the final netlist is given to what its output cone reaches: the
+registers whose inputs or clocks it drives, the macros and the ports. A cell is scaled when
+everything it reaches belongs to a lane, fixed when nothing does, and shared otherwise. The
+registers that belong to a lane are those of ``hfilter_lane`` and ``vfilter_lane``, the tap
+registers of ``vwindow``, the per-lane accumulators of ``position``, the operands, weights
+and outputs of ``blend``, and the reference 0 hold. The window rows, the segment registers,
+the chroma mask and the control do not depend on ``LANES``. ``make lane-size`` makes the
+count from a build folder.
 
-.. list-table:: Cells of ``be-2`` by part
+.. list-table:: Cells of ``be-3`` by part
    :header-rows: 1
 
    * - part
@@ -565,36 +568,36 @@ control do not depend on ``LANES``. ``make lane-size`` makes the count from a bu
      - layout buffers
      - all
    * - fixed, F
-     - 15,953
-     - 14,017
-     - 29,970
+     - 15,892
+     - 5,788
+     - 21,680
    * - shared, S
-     - 197
-     - 194
-     - 391
+     - 208
+     - 186
+     - 394
    * - scaled, per lane, P
-     - 6,778
-     - 601
-     - 7,379
+     - 6,698
+     - 458
+     - 7,157
 
 Layout buffers are the hold, repair, port and scan buffers and the clock tree. The placed
-count at L lanes is then estimated as ``N(L) = F + S + L * P``, which gives back 45,119 at 2
-lanes and 52,498 at 3. Of F, 10,406 cells are hold buffers, two thirds of them on scan paths
-into the next flop's scan input, so F will change with the layout flow. Every term must be
-counted again from the final netlist of the run that the figure is quoted for.
+count at L lanes is then estimated as ``N(L) = F + S + L * P``, which gives back 36,388 at 2
+lanes and 43,545 at 3. On ``be-2``, whose flow put 10,769 hold buffers and a BUFx16f at the
+root of every gated clock net, the same count gave 45,119 and 52,498, so F follows the
+layout flow, and every term must be counted again from the final netlist of the run that a
+figure is quoted for.
 
-The present RTL at 3 lanes would come nearer to 50,000 (5% over), but it misses the
-lane-scaled throughput (Waterbuck-MCP design review, row 9) and is not a candidate. A
-3-lane design that meets 253 cycles per sub-block needs the following changes, whose sizes
-we estimate from the parts that they extend:
+The present RTL at 3 lanes misses the lane-scaled throughput (Waterbuck-MCP design review,
+row 9) and is not a candidate. A 3-lane design that meets 253 cycles per sub-block needs the
+following changes, whose sizes we estimate from the parts that they extend:
 
 - A second segment register for each reference, holding the next group's word, so that a
   lane cycle whose columns cross into the next group can start it in the same cycle. The
-  present segment registers and their load logic are 480 registers and 235 cells, and the
+  present segment registers and their load logic are 480 registers and 177 cells, and the
   second set is taken at the same size.
 - A tap select in each horizontal lane that reaches into both segments. The select in front
-  of a lane's tap registers is 945 cells today, and a source twice as wide about doubles it,
-  which adds 3 x 945 = 2,835 cells.
+  of a lane's tap registers is about 900 cells today, and a source twice as wide about
+  doubles it, which adds about 2,700 cells for three lanes.
 - Vertical lanes with their own reference and phase. Each lane's read of the window already
   spans both references, so only its select, its row base and its phase become per lane in
   the tokens from V1 on. We take 100 cells per lane.
@@ -604,13 +607,15 @@ we estimate from the parts that they extend:
 - Beat packing from three samples a cycle into beats of four, about twice the present 240
   cells.
 
-These additions come to about 5,100 cells of logic and registers, and with the lanes'
-present share of layout buffers (9%) to about A = 5,500 placed cells. The lane-scaled
-design at 3 lanes would then place ``F + S + 3 * P + A``, about 58,000 cells with the layout
-buffers of ``be-2``, 16% over the plan, while 2 lanes place 10% under it. ``LANES`` = 2 is
-therefore the setting nearest to the plan, and no cell is added to reach a size. The planned
-size is corrected to ``N(2) = F + S + 2 * P``, 45,119 placed cells on ``be-2``, which the
-final run of the layout flow will restate.
+These additions come to about 4,900 cells of logic and registers, and with the lanes'
+present share of layout buffers (7%) to about A = 5,300 placed cells. The lane-scaled
+design at 3 lanes would then place ``F + S + 3 * P + A``, about 49,000 cells, 2% under the
+plan, while 2 lanes place 36,388, 27% under it. A 3-lane design with these lanes is
+therefore the setting nearest to the planned size. It is a change of the architecture that
+needs its own review, and it has not been built. The block stays at ``LANES`` = 2, which
+meets the throughput, and no cell is added to reach a size. The planned size is corrected
+to ``N(2) = F + S + 2 * P``, 36,388 placed cells on ``be-3``, and the 3-lane estimate stands
+beside it for the decision.
 
 Floorplan
 ---------
