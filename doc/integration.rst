@@ -7,8 +7,8 @@ on M9. The ports and registers are those of the Waterbuck-MCP interface specific
 (Ports, Registers), and the floorplan is that of the Waterbuck-MCP plan (Floorplan). These
 notes are for the chip team that places, connects and times the block.
 
-Figures marked ``be-2`` come from that run, the routed layout that the README's status
-refers to. They will be refreshed from the final run.
+Figures marked ``be-3`` come from that run, the final routed layout, from which the views
+were cut.
 
 Views
 -----
@@ -19,7 +19,7 @@ timing model is written in a session that has only its own corner's cell librari
 because with both corners loaded the fast model takes the slow clock-to-output and hides
 hold misses at the top. The models are written from the functional constraints without
 ``set_driving_cell``, because some model writers fold the driver of the ``clk`` port into
-every arc (about 25 ps on ASAP7), and the top counts its own driver again. For ``be-2`` we
+every arc (about 25 ps on ASAP7), and the top counts its own driver again. For ``be-3`` we
 also wrote the SS model with the line kept, and it came out identical, so the present
 writer does not fold the driver in. Dropping the line keeps the models independent of that.
 
@@ -85,7 +85,7 @@ Placement
 - The abstract obstructs M1 to M9 over the whole outline. The top routes no signal across
   the block, and every pin is reached from outside the outline on its own layer.
 
-Positions are in um from the lower left corner, along the edge (``be-2``). Signal pins on
+Positions are in um from the lower left corner, along the edge (``be-3``). Signal pins on
 the west and east edges use M4 and M6 in turn, and those on the north and south edges M5
 and M7.
 
@@ -103,25 +103,25 @@ and M7.
      - y 10.8 to 189.1
    * - north
      - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-     - x 55.4 to 74.1
+     - x 55.3 to 74.4
    * - north
      - ``mask_valid``, ``mask_ready``, ``mask_data``
-     - x 108.3 to 116.0
+     - x 109.1 to 115.8
    * - east
      - ``pred_valid``, ``pred_ready``, ``pred_last``, ``pred_data``
-     - y 96.4 to 106.9
+     - y 76.2 to 115.3
    * - south
      - ``clk``
      - x 64.5
    * - south
      - ``rst_n``
-     - x 75.0
+     - x 79.2
    * - south
      - AHB-Lite ports with ``hclk`` and ``hresetn``
-     - x 2.0 to 74.0
+     - x 2.0 to 77.8
    * - south
      - ``scan_en``, ``scan_out``
-     - x 57.6 to 74.7
+     - x 59.9 to 75.3
    * - south
      - ``scan_mode``, ``scan_in``
      - x 122.8 to 126.9
@@ -130,14 +130,14 @@ Supplies and static drop
 ------------------------
 
 ``VDD`` and ``VSS`` are pins on M9, six straps each, 1.6 um wide at a pitch of 21.6 um,
-running from y 2.151 to y 189.279. The ``VDD`` straps start at x 5.96 and the ``VSS``
-straps at x 3.36. The top must lay its own M9 straps exactly on them, on the same pitch and
-offsets, because the rest of M9 is obstructed.
+running from y 2.151 to y 189.279 (``be-3``). The ``VDD`` straps start at x 5.96 and the
+``VSS`` straps at x 3.36. The top must lay its own M9 straps exactly on them, on the same
+pitch and offsets, because the rest of M9 is obstructed.
 
 The block's static drop is judged against the specification's 3% per rail, with the M9
 pins as ideal sources along their whole length, the workload's activity and the
 specification's SRAM figures (2.5 mW for each 256x128 macro and 0.8 mW for each 256x32).
-In ``be-2`` it read 2.42% on ``VDD`` (16.9 mV at 0.7 V) and 2.24% on ``VSS``, both at the
+In ``be-3`` it read 2.42% on ``VDD`` (16.9 mV at 0.7 V) and 2.24% on ``VSS``, both at the
 mask buffers. The drop of the top's grid up to the M9 pins adds to it. The chip's budget
 must therefore leave the block its 3% of each rail and size the top's grid for the
 remainder, and the top must join every strap over its length as the analysis assumed. The
@@ -164,16 +164,16 @@ balances its tree against the insertion delay below.
      - func
      - 888
      - 27, 8
-     - 293.4, 176.9
-     - 232.1, 331.1
-     - 141.0, 198.2
+     - 268.0, 160.2
+     - 201.1, 266.4
+     - 121.8, 163.8
    * - ``hclk``
      - func
      - 2,500
      - 75, 8
-     - 103.1, 60.7
-     - 84.4, 95.7
-     - 50.4, 57.3
+     - 104.0, 60.7
+     - 88.8, 100.8
+     - 52.7, 59.0
    * - ``clk``, ``hclk``
      - shift
      - 5,000, in phase
@@ -182,9 +182,9 @@ balances its tree against the insertion delay below.
      - none
      - none
 
-The mean arrival at the port registers is the sign-off figure of ``be-2``, with 5% derates,
-midway between early and late. The skew of the port registers around it was 11.1 ps for
-``clk`` and 1.7 ps for ``hclk`` at SS. The model arcs are the ``min_clock_tree_path`` and
+The mean arrival at the port registers is the sign-off figure of ``be-3``, with 5% derates,
+midway between early and late. The skew of the port registers around it was 6.1 ps for
+``clk`` and 1.3 ps for ``hclk`` at SS. The model arcs are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables at a 0 ps clock slew. They span every register of the
 block, and carry no derate.
 
@@ -282,19 +282,19 @@ Note the following when the top reads them:
   the instance, the models agree with flat timing (see View check).
 - The arcs of ``rst_n`` and ``scan_in`` are setup checks against ``clk`` at its pin, and
   include the clock insertion. A top that bounds these inputs with
-  ``-ignore_clock_latency``, as the block does, reads them about 260 ps (SS) and 160 ps
-  (FF) too optimistic on the model. Time them as setup to ``clk``, or flat.
+  ``-ignore_clock_latency``, as the block does, reads them about 235 ps (SS) and 140 ps
+  (FF) too optimistic on the model (``be-3``). Time them as setup to ``clk``, or flat.
 - The models leave out exceptions that name ``-to`` or ``-through``. In this block these
   are only the bounds on the crossings between ``clk`` and ``hclk``, which no port arc
   passes.
 - The SRAMs have a typical view only, which stands in at SS and at FF with a derate of
   10%. Every figure that passes through a macro is therefore an estimate, among them the
-  models' minimum period of ``clk`` (874 ps at SS, 501 ps at FF). The port arcs start and
-  end at flops, not at the macros.
+  models' minimum period of ``clk`` (862 ps at SS and 494 ps at FF in ``be-3``). The port
+  arcs start and end at flops, not at the macros.
 - The platform has one extraction corner, so the same parasitics serve both models.
 
 Clock to output, read from the models alone in OpenSTA with the clocks propagated, a
-20 ps slew at the clock pins, a 4 fF load and no derate (``be-2``):
+20 ps slew at the clock pins, a 4 fF load and no derate (``be-3``):
 
 .. list-table::
    :header-rows: 1
@@ -305,30 +305,30 @@ Clock to output, read from the models alone in OpenSTA with the clocks propagate
      - SS early (ps)
      - FF early (ps)
    * - ``ref_ready``
-     - 476.8
-     - 276.0
-     - 457.4
-     - 265.5
+     - 393.1
+     - 227.4
+     - 366.5
+     - 215.9
    * - ``cmd_ready``
-     - 426.1
-     - 245.5
-     - 406.7
-     - 236.4
+     - 397.2
+     - 230.3
+     - 373.1
+     - 218.2
    * - ``pred_valid``
-     - 458.0
-     - 264.4
-     - 433.5
-     - 252.1
+     - 434.7
+     - 248.2
+     - 409.8
+     - 236.1
    * - ``pred_data[0]``
-     - 395.4
-     - 228.3
-     - 371.5
-     - 216.8
+     - 367.8
+     - 210.9
+     - 344.8
+     - 200.2
    * - ``hrdata[0]``
-     - 205.2
-     - 115.7
-     - 194.8
-     - 110.7
+     - 205.6
+     - 115.9
+     - 193.5
+     - 110.3
 
 These include the clock insertion.
 
@@ -353,27 +353,27 @@ The model may read at most 1 ps better and at most 10 ps worse than flat timing.
 figures come from what makes a model differ from the flat netlist:
 
 - Table interpolation. The setup and hold tables have 20 ps among their slew indexes, so
-  they need no interpolation at the check's slew. The clock-to-output tables are indexed
-  at 0 and 40 ps of clock slew and at 0.6 and 5.8 fF of load, so the check's point is
-  interpolated in both. It moved the outputs by at most 0.8 ps, which the top sees too
-  between index points.
+  they need no interpolation at the check's slew. No clock-to-output table has a point at
+  the check's load, and at SS 136 of the 316 tables are indexed at 0 and 40 ps of clock
+  slew, so the check's point is interpolated in load and often in slew as well. It moved
+  the outputs by at most 0.5 ps, which the top sees too between index points.
 - Driving cell and load. Neither side has a driving cell, and both see the same ramp and
   load, so they add nothing here.
 - Boundary slew. The flat netlist carries the port's ramp through the input buffer and
   its extracted net, and the model reads the same slew from its tables. They agreed
-  within 0.13 ps.
+  within 0.14 ps.
 - Merging. A model keeps one arc per port and edge for every register that the port
-  reaches. On the address inputs ``haddr[11:4]`` (setup) and on ``ref_valid``,
-  ``cmd_valid`` and ``mask_valid`` (hold), the model reads up to 7.9 ps (SS) and 4.7 ps
-  (FF) worse than the worst flat path. We did not trace this further. It is always on the
-  safe side.
+  reaches. On the AHB-Lite address and control inputs and ``mask_valid`` (setup), the
+  model reads up to 6.1 ps (SS) and 3.3 ps (FF) worse than the worst flat path, and on
+  ``ref_valid``, ``cmd_valid`` and ``mask_valid`` (hold) up to 7.9 ps (SS) and 3.9 ps
+  (FF). We did not trace this further. It is always on the safe side.
 
 The 1 ps bound on optimism covers the interpolation with some margin and stays well under
 the 8 ps hold uncertainty, so an optimistic model within it hides no real miss. The 10 ps
 bound on pessimism covers the merging, and is about 1% of the core period. A model worse
 than that would cost the top real margin and calls for a look.
 
-Results on ``be-2`` (model slack minus flat slack, in ps):
+Results on ``be-3`` (model slack minus flat slack, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -384,24 +384,24 @@ Results on ``be-2`` (model slack minus flat slack, in ps):
      - output late (79 ports)
      - output early (79 ports)
    * - SS
-     - -7.90 to +0.11
-     - -7.84 to +0.13
-     - -0.14 to +0.07
-     - -0.80 to -0.06
+     - -6.13 to +0.14
+     - -7.86 to +0.11
+     - -0.50 to -0.09
+     - -0.38 to -0.02
    * - FF
-     - -4.72 to +0.08
+     - -3.32 to +0.09
      - -3.92 to +0.03
-     - -0.42 to -0.06
-     - -0.28 to -0.01
+     - -0.32 to -0.12
+     - -0.18 to -0.01
 
 The abstract matched the DEF on all 597 pins (595 signal pins and the two supplies). The
-check was seen to fail on a copy of the views with ``pred_valid`` moved to the north edge
-and the late ``cmd_ready`` arc at SS lowered by 5 ps:
+check was seen to fail on a copy of the ``be-3`` views with ``pred_valid`` moved to the
+north edge and the late ``cmd_ready`` arc at SS lowered by 5 ps:
 
 .. code-block:: text
 
    FAIL pin pred_valid is on the north edge in the LEF and on the east edge in the DEF
-   FAIL SS late cmd_ready: model slack 63.88 ps, flat 58.72 ps (+5.16 ps)
+   FAIL SS late cmd_ready: model slack 94.16 ps, flat 89.19 ps (+4.97 ps)
    views: FAIL, 2 findings
 
 Scan
@@ -412,9 +412,9 @@ both clocks run in phase at 5 ns, and ``scan_en`` at 1 shifts every chain from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while ``scan_mode`` is 0. The clock
 gates let the clock through while ``scan_en`` is 1.
 
-- Chain 0 holds 658 flops and the others 657 (``be-2``).
+- Chain 0 holds 658 flops and the others 657 (``be-3``).
 - Where a chain passes from ``clk`` flops to ``hclk`` flops, a lockup latch (``DLLx1``)
-  clocked by ``clk`` is inserted. In ``be-2`` chain 15 holds the only one.
+  clocked by ``clk`` is inserted. In ``be-3`` chain 15 holds the only one.
 - Every flop passes ``QN`` on, so a chain inverts its data once for each flop. Chain 0
   (658 flops) therefore delivers its data unchanged, and chains 1 to 15 (657 flops)
   deliver it inverted.
@@ -473,5 +473,53 @@ at least four cycles apart.
 Power
 -----
 
-The idle and sustained power figures of the block come from the sign-off run of ``be-2``,
-with the activity of the testbench's own ``idle`` and ``workload`` runs.
+The power of ``be-3`` is read from the final netlist with its SPEF, at TT (0.7 V, 25 C).
+The activity comes from the testbench's own ``idle`` and ``workload`` runs on that netlist.
+The idle run sends no commands and keeps both clocks running, and is counted from 65.7 to
+20,066.1 ns. The workload figure covers the sustained part of the workload run, from
+1,468.1 to 4,082.4 ns. Leakage is also given at SS (0.63 V, 100 C), the corner of the
+thermal budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - idle
+     - workload
+   * - standard cells, internal
+     - 0.959
+     - 9.584
+   * - standard cells, switching
+     - 0.767
+     - 8.123
+   * - standard cells, leakage
+     - 0.106
+     - 0.080
+   * - standard cells, total
+     - 1.833
+     - 17.787
+   * - macros, estimate
+     - 0.773
+     - 17.180
+   * - standard-cell leakage at SS
+     - 0.874
+     - 0.668
+   * - macro leakage, estimate
+     - 0.773
+     - 0.773
+
+Idle standard-cell power is 10.3% of the workload's, within the specification's 15%.
+
+- The SRAMs have a typical view only, and every macro figure is an estimate. Their leakage
+  is the typical view's value, which also stands in at SS.
+- The macros' read data carries no activity in either run, and its switching is left out
+  of the macro figure.
+- Glitch power is left out, because the runs have no cell delays.
+- Leakage differs between the two runs because it depends on the state that each run
+  holds in its registers.
+
+The sign-off command's own power check gives 44.08 mW at TT for ``be-3``, with 16.19 mW in
+the standard cells and 27.89 mW in the macros. It averages the whole workload run
+(5,775.7 ns), where the table takes only its sustained part. Its macro figure adds the
+specification's SRAM allowance of 2.5 mW for each 256x128 macro and 0.8 mW for each
+256x32, which is 11.6 mW for the six macros.

@@ -69,9 +69,50 @@ what followed.
      - 0
      - 45,119
      - 7,938
+   * - ``lo-1`` pins and root buffers
+     - ``39c6ff4`` in part, on ``be-2``'s synthesis
+     - GDS, sign-off timing groups
+     - +16.8 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 42,578
+     - 7,406
+   * - ``lo-2`` chains kept inside a clock net
+     - ``39c6ff4`` in part, on ``be-2``'s synthesis
+     - GDS, sign-off timing groups
+     - +31.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 37,359
+     - 6,997
+   * - ``lo-3`` hold margin 3 ps
+     - ``39c6ff4``, on ``be-2``'s synthesis
+     - GDS, sign-off timing and layout groups
+     - +30.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 36,397
+     - 6,922
+   * - ``be-3`` closure run
+     - ``6bfe165``
+     - GDS, full sign-off
+     - +33.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 36,388
+     - 6,940
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
-``be-2`` (First clean timing). ``runs/signoff.csv`` holds the figures of the last recorded
+``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run).
+``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
 Synthesis
@@ -219,3 +260,363 @@ run of the sign-off command ended::
 Its own checks had not finished when this record was written; on be-2's identical files
 they pass. Gate-level runs
 beyond those that the sign-off command makes were not run.
+
+Cell growth
+-----------
+
+Synthesis gave 29,294 cells for ``be-2`` and its final layout held 45,119 (taps and end
+cells aside). ``scripts/cell_breakdown.py`` counts a final layout by kind and follows each
+hold buffer to the pins that it delays. On ``be-2`` it showed three kinds far beyond their
+cause:
+
+- 10,769 hold buffers, 7,330 of them on the scan input of the next flop of a chain. The
+  chains were stitched by location across gated subtrees, so a hop saw the skew between two
+  subtrees, about 30 ps at FF.
+- 1,423 clock buffers, nearly all BUFx16f, because the tree builder put one root buffer of
+  that size on every gated clock net, and 1,416 of those nets drive 8 clock pins or fewer.
+- 2,164 cells rebuilt by the setup repair, which ran because setup fell short after the tree.
+
+Three runs on ``be-2``'s synthesis, each judged after the tree and at global route and then
+taken to GDS and through the sign-off command's timing and layout groups:
+
+- ``lo-1`` places ``pred_*`` pin by pin over its 40 um at mid-height, as the west port is
+  placed, and lets the tree builder size each root buffer by its load (BUFx4 to BUFx16f).
+- ``lo-2`` keeps the flops of one clock net together in their chain and has the nets follow
+  the snake of their first flops. Scan inputs under the hold margin at FF before repair fell
+  from 4,060 to 562, and every one left is a hop between two clock nets (1,568 of 10,498
+  hops).
+- ``lo-3`` repairs hold to 3 ps past the constraints' 8 ps uncertainty instead of 10, since
+  the router's extracted hold had come within 1.5 ps of the sign-off timing (``be-2``: 10.4
+  against 10.1 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``be-2``
+     - ``lo-1``
+     - ``lo-2``
+     - ``lo-3``
+   * - placed cells
+     - 45,119
+     - 42,578
+     - 37,359
+     - 36,397
+   * - hold buffers
+     - 10,769
+     - 8,960
+     - 3,662
+     - 2,700
+   * - clock tree buffers (area, um2)
+     - 2,109 (575.5)
+     - 1,886 (232.8)
+     - 1,888 (226.6)
+     - 1,888 (226.6)
+   * - setup at SS, sign-off (ps)
+     - +21.2
+     - not run
+     - +31.1
+     - +30.7
+   * - hold at FF, sign-off (ps)
+     - +10.1
+     - not run
+     - +11.2
+     - +5.9
+   * - idle and workload standard-cell power (mW)
+     - 1.97, 20.56
+     - not run
+     - not run
+     - 1.75, 17.90
+
+In ``lo-3`` the rebuilt logic is gone and the mean ``clk`` arrival at SS fell from 290.7 to
+272.4 ps. Of its 2,700 hold buffers, 1,686 delay the D pins of the input FIFOs
+(``ref_inbuf`` 960 endpoints, ``cmd_queue`` 512, ``mask_inbuf`` 112). Their inputs have a
+minimum delay of 0 after the mean port-register clock, and that clock path carries the 5%
+derate at both ends, so they need buffers at both corners. That follows from the
+specification's budgets and derate, and we left it. 708 are on scan hops between clock
+nets, including those that the router adds at global route against coupling, and 296 on
+SRAM inputs, mostly ``wd_in``. About 19 endpoints miss only in ``shift``, on ``hclk`` to
+``clk`` paths such as ``u_hresetn_sync.meta``, because ``hclk``'s tree is 180 ps shorter than
+``clk``'s. A fresh run of the same scripts reproduced every DEF of ``lo-3`` byte for byte.
+The idle ratio rose from 9.58% to 9.77%, because the workload's power fell more than the
+idle power.
+
+Closure run
+-----------
+
+RTL
+~~~
+
+Before this run the command queue and both input buffers were rewritten on one
+parameterized ``fifo``, and the two kinds of lane on one ``tap_sum``. The assertions now
+start once an edge has seen the core reset. The bench figures stayed exactly as they were
+(368 and 608 cycles per sub-block, the same workload and idle windows), and the synthesized
+netlist is proved equal to the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - registers
+     - area (um2)
+     - estimated slack (ps)
+     - SLVT
+   * - before (``be-2``'s RTL)
+     - 29,294
+     - 10,513
+     - 11,682.7
+     - +3
+     - 7.9%
+   * - after (``e9f83c5``)
+     - 29,181
+     - 10,513
+     - 11,667.9
+     - +4
+     - 8.0%
+
+From a random start state, the old assertions fired at the first edge in 48 of 72 runs
+(12 runs at seeds 1 to 6); with the new ones all 72 pass (``make random-start``, seeds 1 and
+2 in the make file). A copy with the stall flop held at 0 fired the output buffer's
+assertion::
+
+    ERROR: rtl/pred_out.sv:162: [ProcAssertFail] concurrent assertion failed  Time: 329004
+    BENCH FAIL stalls: 1438 errors
+
+Tests
+~~~~~
+
+The status crossing's synchronized request stuck at 0 survived because it still met the
+old bound of 40 ns. The interface specification now gives both bounds in edges of each
+clock, and ``modes10`` reads ``COUNT`` at every ``hclk`` edge and checks each of its 32
+changes against them (shown 9.7 to 18.8 ns after the last beat, with no edge to spare at
+either bound). The mutant shows 12 changes one edge too early and fails the run::
+
+    COUNT showed sub-block 0 at the hclk edge of 686.749 ns, but its last beat left at
+    679.764 ns and no read up to 686.749 ns may show it
+    BENCH FAIL modes10: 12 errors
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants (sign-off's draw)
+     - before
+     - after
+   * - over all modules
+     - 29 of 30
+     - 30 of 30
+   * - in control logic
+     - 19 of 20
+     - 19 of 20
+
+The survivor in control logic, bit 17 of ``count + 1`` stuck at 0 in ``pred_out``, needs
+131,072 sub-blocks before it shows. The fastest legal stream takes 368 cycles a sub-block,
+so a run would take 48.2 million cycles: about 1,000 s on the RTL in Verilator with the
+bench's checking (155 s with none), and some 8 and 24 hours a start on the synthesized and
+final netlists. The bench's twelve runs must stay under 40 s together, so no legal test can
+reach it, and it stays a listed survivor. A stream with no checking did catch it in a
+scratch run (``COUNT 1 after 131073 sub-blocks``).
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``be-3`` ran the flow of ``6bfe165`` from a clean synthesis of the new RTL to GDS (about 6
+minutes at 4 threads), then ``make views`` and ``make signoff SIGNOFF_FLAGS=--record``,
+which ran the whole sign-off command beside the view check, the clock report and the own
+checks. The router's own figures::
+
+    route func_slow: setup 26.4 ps (TNS 0.0), hold 26.9 ps (TNS 0.0)
+    route func_fast: setup 228.6 ps (TNS 0.0), hold 8.5 ps (TNS 0.0)
+    route shift_fast: setup 2203.9 ps (TNS 0.0), hold 8.5 ps (TNS 0.0)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off command wrote ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  lvs          7 of 7 items passed, 410 s
+    PASS  electrical   13 of 13 items passed, 801 s
+    PASS  parasitics   3 of 3 items passed, 804 s
+    PASS  corners      11 of 11 items passed, 806 s
+    PASS  slack        36 of 36 items passed, 808 s
+    PASS  crossings    10 of 10 items passed, 816 s
+    PASS  equiv        6 of 6 items passed, 975 s
+    PASS  routing      6 of 6 items passed, 1385 s
+    PASS  grid         7 of 7 items passed, 1515 s
+    PASS  placement    4 of 4 items passed, 1519 s
+    PASS  coverage     3 of 3 items passed, 1538 s
+    PASS  rtl          7 of 7 items passed, 1988 s
+    PASS  bench        16 of 16 items passed, 2034 s
+    PASS  gatesim      24 of 24 items passed, 2170 s
+    PASS  power        4 of 4 items passed, 2398 s
+    PASS  macros       11 of 11 items passed, 2419 s
+    PASS  drc          3 of 3 items passed, 2475 s
+    PASS  exceptions   3 of 3 items passed, 2540 s
+    PASS  clocks       16 of 16 items passed, 2541 s
+    PASS  constrained  19 of 19 items passed, 2541 s
+    PASS  sdc          23 of 23 items passed, 2542 s
+    PASS  ir           2 of 2 items passed, 2613 s
+    PASS  mutants      2 of 2 items passed, 2677 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS waterbuck_mcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its notes that matter here: paths that touch the SRAMs and the macro power rest on their
+typical views and are estimates; the DRC deck ran on 52 of the die's 260 windows (the
+command's own sample) and found nothing beyond the 14 rules that stock blocks break; 20 of
+32,262 compare points of the RTL check (in ``u_blend.out``) rest on 20,000 random cycles
+and not on a proof; the survivor is bit 17 of the ``COUNT`` adder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``be-2``
+     - ``be-3``
+   * - setup slack, func SS / TT / FF (ps)
+     - +21.2 / +170.4 / +221.7
+     - +33.6 / +177.7 / +229.2
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +30.6 / +16.3 / +10.1
+     - +26.2 / +14.1 / +8.3
+   * - setup slack, shift SS (ps)
+     - +1,970
+     - +2,021
+   * - clock latency, skew, port skew, clock slew (ps)
+     - 293, 16.7, 11.1, 24.1
+     - 268, 19.7, 10.6, 23.0
+   * - static IR drop, VDD / VSS
+     - 2.42% / 2.24%
+     - 2.42% (16.9 mV) / 2.24%
+   * - power in the workload, of which macros (mW)
+     - 46.6, 27.9
+     - 44.1, 27.9
+   * - synthesized cells, placed cells, cell area
+     - 29,288, 45,119, 7,938 um2
+     - 29,175, 36,388, 6,940 um2
+   * - utilization after routing
+     - 61.6%
+     - 57.3%
+   * - wire length, vias
+     - 299,081 um, 430,885
+     - 273,772 um, 382,689
+   * - coverage, lines and branches
+     - 99.5%, 99.7%
+     - 99.5%, 99.6%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The own checks and the view check on the same files all passed::
+
+    scan-shift: 17 passed, 0 failed (16 chains of 657 or 658 flops, one lockup latch, 301 bits each)
+    xcheck: 18 passed, 0 failed (no control output unknown after either reset, RTL and netlist)
+    slvt-share: PASS SLVT share 8.59% of 36388 cells, limit 28%
+    idle-ratio: PASS idle standard-cell power 10.30% of the workload's, limit 15%
+    views: PASS (outline and 597 pins as in the DEF; every model arc within -7.9 and +0.1 ps of flat)
+
+The constraints set no slew limit on clock paths, so the own clock report gives latency
+and skew only; the sign-off command's clock slew was 23.0 ps against Liberty's 60.
+
+Cells by kind (``scripts/cell_breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - synthesized logic, flops, clock gates
+     - 15,421, 10,513, 1,575
+     - 1,825.3, 3,832.2, 413.4
+   * - hold buffers
+     - 2,409
+     - 200.8
+   * - repair buffers, logic rebuilt by repair
+     - 1,538, 1,903
+     - 112.5, 225.1
+   * - clock tree buffers
+     - 1,874
+     - 228.8
+   * - input and output buffers
+     - 529
+     - 45.6
+   * - scan_en and scan_mode tree buffers, scan_out gates and buffers
+     - 515, 32
+     - 50.3, 2.6
+   * - tie cells, lockup latch
+     - 78, 1
+     - 3.4, 0.2
+   * - tap and end cells
+     - 762, 2,650
+     - 22.2, 77.3
+
+Of the 2,409 hold buffers, 1,483 delay flop D pins (the input FIFOs behind the west and
+north ports, at both corners, for the reason given under Cell growth), 634 scan inputs and
+252 SRAM inputs: 78 on ``wd_in`` of the reference 0 west macro, 84 on the reference 1 east
+macro, 2 on the reference 1 west macro, 31 on the first mask macro, and 35 on ``wd_in``, 16
+on ``addr_in`` and 4 on ``we_in`` of the second mask macro. The rebuilt logic came back
+(1,903 cells, 0 in ``lo-3``) because the new synthesis puts the worst paths in the vertical
+lanes' tap sums, which the setup repair rebuilt.
+
+Worst paths of ``be-3`` (``make paths``, flow parasitics; setup at SS in ``func``, hold at
+FF, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slack
+     - start
+     - end
+     - limit
+   * - register to register
+     - +26.6, +27.1, +27.2, +27.4, +27.7
+     - ``g_vlane[1].u_vfilter`` coefficient, then ``u_blend`` weights
+     - ``u_tap_sum.sum_q[4]``, then ``u_blend.out``
+     - logic, 14 to 22 cells in 591 to 707 ps
+   * - input to register
+     - +80.7, +101.9, +102.2, +118.0, +130.8
+     - ``ref_valid``, ``cmd_valid``, ``ref_data[186]``
+     - input FIFO ready, count and entry registers
+     - port budget (445 or 355 ps)
+   * - register to output
+     - +279.0, +280.7, +302.4, +302.4, +304.1
+     - ``u_ref_inbuf`` ready, ``u_pred_out`` head registers
+     - ``ref_ready``, ``pred_valid``, ``pred_data``
+     - port budget (445 or 400 ps)
+   * - clock-gate enables
+     - +84.7, +85.1, +85.4, +85.5, +85.7
+     - ``u_position.row_q[25]``, then ``ref_valid``
+     - ``u_gate_hlane`` (gate clock 198 ps early), then fine gates of the input FIFO
+     - early gate clock, then the west port budget
+   * - hold
+     - +8.5, +8.6, +8.7, +9.0, +9.0
+     - ``u_vwindow.window``, ``u_chroma_mask.weight``
+     - the next flop's scan input
+     - scan hop between clock nets, capture clock 25 to 28 ps late
+
+On the sign-off command's own extraction the worst setup path is
+``u_blend.g_lane[1].weight_b_q[2]`` to ``u_blend.out[8]`` at +33.6 ps and the worst hold path
+``u_chroma_mask.weight[2][86]`` to ``weight[3][31]/SI`` at +8.3 ps. The stall path from the
+``pred_ready`` register to the six root gates has from +212 ps (``u_gate_blend``) to +372 ps
+of slack, which the plan's budget table gives beside its estimate. No path into or out of
+an SRAM is among the five worst of any group.
+
+Power from the testbench's own runs on the final netlist with the flow's SPEF (``make
+power``, TT; leakage also at SS)::
+
+                                                          idle          workload
+    standard cells, internal (mW)                        0.959             9.584
+    standard cells, switching (mW)                       0.767             8.123
+    standard cells, leakage (mW)                         0.106             0.080
+    standard cells, total (mW)                           1.833            17.787
+    macros, estimate (mW)                                0.773            17.180
+    standard-cell leakage at SS (mW)                     0.874             0.668
+
+The sign-off command's 44.1 mW averages the whole workload run, reset and drain included,
+and adds the specification's SRAM allowance of 11.6 mW to the macros' Liberty power. The
+SRAMs' read data gets no activity in our analysis, so their switching is left out of the
+macro estimate, and their leakage at SS is the typical view's.
