@@ -122,7 +122,9 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog.
 
 Assertions in the RTL check that every beat enters the output buffer within 16 unstalled
 cycles of its last reference read, and that the output buffer never holds more than two
-beats.
+beats. They start once a clock edge has seen the core reset. ``make random-start`` runs
+every run in the simulator from a random two-state start of the design, at seeds 1 and 2,
+and each must end with ``BENCH PASS`` and no failed assertion.
 
 Vectors for integration tests
 -----------------------------

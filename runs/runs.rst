@@ -109,9 +109,19 @@ what followed.
      - 0
      - 36,388
      - 6,940
+   * - ``rel-1`` release 1.0 from a clean checkout
+     - ``4fee693``
+     - GDS, views, full sign-off with ``--release``
+     - +33.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 36,388
+     - 6,940
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
-``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run).
+``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0).
 ``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
@@ -620,3 +630,39 @@ The sign-off command's 44.1 mW averages the whole workload run, reset and drain 
 and adds the specification's SRAM allowance of 11.6 mW to the macros' Liberty power. The
 SRAMs' read data gets no activity in our analysis, so their switching is left out of the
 macro estimate, and their leakage at SS is the typical view's.
+
+Release 1.0
+-----------
+
+``rel-1`` is a fresh clone of commit ``4fee693`` with an empty build folder, in which we ran
+``make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` once and then ``make
+views`` once. The first took 45 minutes: synthesis, the flow to GDS, the views, and the
+sign-off command with the release bars beside the view check, the clock report and the own
+checks. ``make views`` afterwards found every view up to date. The final DEF and netlist
+are byte for byte those of ``be-3``, and so are the LEF and both Liberty models, which the
+sign-off command's ``rebuilt`` check compared with the committed ones. The command ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 2160 s
+    PASS  mutants      2 of 2 items passed, 2307 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS waterbuck_mcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the other checks passed as in ``be-3``, with the same figures. The own checks and the
+view check of the same target::
+
+    views: PASS
+    scan-shift: 17 passed, 0 failed
+    xcheck: 18 passed, 0 failed
+    slvt-share: PASS SLVT share 8.59% of 36388 cells, limit 28%
+    idle-ratio: PASS idle standard-cell power 10.30% of the workload's, limit 15%
+
+``make signoff`` exited 0. The release bars add nothing that this design lacks, since no
+item is pending and no extra bench is listed.
+
+The sign-off command's DRC judges a sample of 52 of the die's 260 windows. On ``be-3`` we
+also ran ``--only drc`` with ``--seed 2`` and ``--seed 3``, which draw other windows; both
+passed, with markers only in the rules that stock blocks break. Windows that none of the
+three draws covered were not checked.
