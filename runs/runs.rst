@@ -527,6 +527,18 @@ The own checks and the view check on the same files all passed::
     idle-ratio: PASS idle standard-cell power 10.30% of the workload's, limit 15%
     views: PASS (outline and 597 pins as in the DEF; every model arc within -7.9 and +0.1 ps of flat)
 
+The view check's figures, model slack less flat slack at each port against its clock (the
+model may read 1 ps better and 10 ps worse)::
+
+    SS  input  setup  454 ports  model - flat  -6.13 (haddr[4]) to  +0.14 (scan_in[11])
+    SS  input  hold   437 ports  model - flat  -7.86 (cmd_valid) to  +0.11 (ref_addr[0])
+    SS  output late    79 ports  model - flat  -0.50 (pred_data[38]) to  -0.09 (hrdata[2])
+    SS  output early   79 ports  model - flat  -0.38 (ref_ready) to  -0.02 (pred_data[1])
+    FF  input  setup  454 ports  model - flat  -3.32 (haddr[5]) to  +0.09 (scan_in[10])
+    FF  input  hold   437 ports  model - flat  -3.92 (cmd_valid) to  +0.03 (ref_data[197])
+    FF  output late    79 ports  model - flat  -0.32 (pred_data[25]) to  -0.12 (pred_last)
+    FF  output early   79 ports  model - flat  -0.18 (pred_data[1]) to  -0.01 (hrdata[7])
+
 The constraints set no slew limit on clock paths, so the own clock report gives latency
 and skew only; the sign-off command's clock slew was 23.0 ps against Liberty's 60.
 
