@@ -31,7 +31,7 @@ GATESYN_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
 LAYPNR_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -1)
 
 # SYNTHESIS
-SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 
 $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call write_stamp,synth,"$(GATESYN_VERSION)" "$(SYNTH_VTS)")
@@ -50,12 +50,13 @@ synth: $(BUILD)/synth.v
 # LAYOUT STAGES
 # Each stage is an OpenROAD script under flow/ that the router runs. The scripts read
 # the previous stage's database from BUILD and save their own there.
-STAGE_ENV = BUILD=$(BUILD_ABS) NETLIST=$(BUILD_ABS)/synth.v \
+STAGE_ENV = BUILD=$(BUILD_ABS) NETLIST=$(BUILD_ABS)/synth.v DESIGN_TOP=$(DESIGN_TOP) \
+	LEVEL_SETTINGS=$(abspath $(LEVEL_SETTINGS)) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HOOK_DIR=$(abspath tools/hooks)
-# Stage scripts source each other and read flow/config.mk, so every stage hashes them all.
-# The views script is sourced by no stage, so a change to it reruns only the views.
-FLOW_FILES := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl flow/*.mk)) $(SDC_FUNC) $(SDC_SHIFT)
+# Stage scripts source each other and read the level's settings, so every stage hashes them
+# all. The views script is sourced by no stage, so a change to it reruns only the views.
+FLOW_FILES := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) flow/config.mk $(LEVEL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,DATABASE)
 define layout_stage
@@ -127,12 +128,12 @@ clocks: $(BUILD)/6_final.odb
 # own, with its output in SIGNOFF_OUT.log, while the view check, the clock report and the
 # own checks run beside it. All run, and any one failing fails the target. SIGNOFF_FLAGS
 # passes more options to the command, such as --release or --record, and SIGNOFF_JOBS sets
-# its number of parallel jobs.
-SIGNOFF_OUT ?= build/signoff_full
+# its number of parallel jobs. The Makefile's signoff target runs this for each level.
+SIGNOFF_OUT ?= build/signoff_full$(LEVEL_SUFFIX)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds views
+.PHONY: signoff-level
+signoff-level: $(BUILD)/6_final.gds views
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
 	command_pid=$$!; \
@@ -183,7 +184,7 @@ views: $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
 # The views are checked against the layout they were cut from: the abstract's outline and
 # pins against the final DEF, and the models' port timing at SS and FF against flat timing
 # of the final netlist with its parasitics.
-VIEWS_CHECK = python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_SOURCE)/6_final.def \
+VIEWS_CHECK = python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_TOP) --def $(VIEWS_SOURCE)/6_final.def \
 	--netlist $(VIEWS_SOURCE)/6_final.v --spef $(VIEWS_SOURCE)/6_final.spef --sdc $(SDC_FUNC) \
 	--platform $(PLATFORM_DIR) --work $(BUILD)/views_check --threads $(THREADS)
 
