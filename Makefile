@@ -3,29 +3,56 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# LEVELS
+# Release 1.0 (LANES = 2) and the three-lane derivative are hardened from the same RTL.
+# LEVEL picks one, and the files of a level other than release 1.0 carry its suffix: the
+# design json, the flow settings read over flow/config.mk, and the committed views.
+LEVELS := waterbuck_mcp waterbuck_mcp_l3
+LEVEL ?= waterbuck_mcp
+ifneq ($(words $(filter $(LEVEL),$(LEVELS))),1)
+$(error LEVEL is one of $(LEVELS), not "$(LEVEL)")
+endif
+LEVEL_SUFFIX := $(patsubst waterbuck_mcp%,%,$(LEVEL))
+DESIGN_JSON := design$(LEVEL_SUFFIX).json
+CONFIG := signoff/$(LEVEL).toml
+LEVEL_SETTINGS := $(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk)
+COMMITTED_VIEWS := views$(LEVEL_SUFFIX)
+# The derivative's top holds the design as u_core, so its instance names start with that.
+INSTANCE_PREFIX := $(if $(LEVEL_SUFFIX),u_core.)
+
 # DESIGN
-BUILD ?= build/waterbuck_mcp
+BUILD ?= build/$(LEVEL)
 BUILD_ABS = $(abspath $(BUILD))
-CONFIG := signoff/waterbuck_mcp.toml
 THREADS ?= 4
-DESIGN_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_MODELS = $(wildcard tb/macros/*.v)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# A derivative builds the RTL of design.json under its own top, so its file list must be
+# that of design.json with the top added last.
+ifneq ($(LEVEL_SUFFIX),)
+BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(RTL_FILES),$(BASE_FILES) rtl/$(LEVEL).sv)
+$(error $(DESIGN_JSON) must list the files of design.json and then rtl/$(LEVEL).sv)
+endif
+endif
+
 .PHONY: help
 help:
-	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv early views views-check own-checks random-start power paths lane-size ci signoff"
+	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv early views views-check views-commit own-checks random-start power paths lane-size ci signoff"
+	@echo "levels: $(LEVELS) (LEVEL=NAME, default waterbuck_mcp); make signoff without LEVEL signs off each"
 
 # VECTORS AND RTL
 .PHONY: cases lint bench
 cases:
 	python3 model/gen_cases.py
 
+LINT_RULES = $(firstword $(wildcard lint/$(LEVEL).vlt) lint/waterbuck_mcp.vlt)
 lint:
-	verilator --lint-only -Wall --top-module $(DESIGN_TOP) lint/waterbuck_mcp.vlt $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) -v tb/scan_clock_gates.sv
+	verilator --lint-only -Wall --top-module $(DESIGN_TOP) $(LINT_RULES) $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) -v tb/scan_clock_gates.sv
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
@@ -51,7 +78,15 @@ checks: $(PLACED_ODB)
 	done; exit $$status
 
 floorplan-check: $(PLACED_ODB)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(addprefix --settings ,flow/config.mk $(LEVEL_SETTINGS))
+
+# COMMITTED VIEWS
+# The abstract and the timing models are committed in the level's views folder, which the
+# sign-off configuration compares with the views it finds built.
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef _ss.lib _ff.lib) $(COMMITTED_VIEWS)/
 
 # SIGN-OFF
 .PHONY: early ci
@@ -60,6 +95,21 @@ early: $(PLACED_ODB)
 
 ci:
 	bash .ci/run
+
+# Without LEVEL, make signoff takes every level in turn, each with its views and own
+# checks. A folder given on the command line would then serve both levels, so it needs
+# LEVEL.
+SHARED_FOLDERS = $(strip $(foreach name,BUILD SIGNOFF_OUT CHECK_DIR,$(if $(filter command line,$(origin $(name))),$(name))))
+.PHONY: signoff
+ifeq ($(origin LEVEL),file)
+signoff:
+	@test -z "$(SHARED_FOLDERS)" || { echo "$(SHARED_FOLDERS) given without LEVEL"; exit 1; }
+	@status=0; for level in $(LEVELS); do \
+		echo "=== level $$level"; $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; \
+	done; exit $$status
+else
+signoff: signoff-level
+endif
 
 include mk/checks.mk
 include mk/reports.mk

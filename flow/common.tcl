@@ -1,13 +1,21 @@
 # SETTINGS
-# Each NAME = value line of config.mk is taken unless the environment gives NAME.
+# Each NAME = value line is taken unless the environment gives NAME. The level's own
+# settings file, where LEVEL_SETTINGS names one, is read ahead of config.mk, so that its
+# lines win.
 set flow_dir [file dirname [file normalize [info script]]]
-set settings [open $flow_dir/config.mk]
-foreach line [split [read $settings] "\n"] {
-  if {[regexp {^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] && ![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
+set settings_files [list $flow_dir/config.mk]
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  set settings_files [linsert $settings_files 0 $::env(LEVEL_SETTINGS)]
 }
-close $settings
+foreach path $settings_files {
+  set settings [open $path]
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] && ![info exists ::env($name)]} {
+      set ::env($name) $value
+    }
+  }
+  close $settings
+}
 
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)

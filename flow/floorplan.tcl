@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_verilog $::env(NETLIST)
-link_design waterbuck_mcp
+link_design $::env(DESIGN_TOP)
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 

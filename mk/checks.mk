@@ -1,7 +1,7 @@
 # OWN CHECKS
 # They judge the flow's last netlist and layout unless CHECK_NETLIST and CHECK_DEF
 # name others.
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(LEVEL_SUFFIX)
 final_of = $(firstword $(wildcard $(BUILD)/final.$(1) $(BUILD)/6_final.$(1)) $(BUILD)/3_place.$(1))
 CHECK_NETLIST ?= $(call final_of,v)
 CHECK_DEF ?= $(call final_of,def)
@@ -35,7 +35,7 @@ cell-models: $(CELL_MODELS)
 
 # SCAN SHIFT
 scan-shift: $(SIM_MODELS)
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --top $(DESIGN_TOP) --chains $(CHECK_CHAINS) \
 		--models $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift --threads $(THREADS)
 
 # FOUR-STATE CHECK
@@ -48,6 +48,16 @@ KIT_MODELS := $(XCHECK_DIR)/kit_cells.v
 $(KIT_MODELS): scripts/xcheck.py
 	@mkdir -p $(dir $@)
 	python3 scripts/xcheck.py --kit-models $(PLATFORM_DIR)/verilog/stdcell $@
+
+# The bench holds release 1.0's top as dut, so another level runs a copy that names its own.
+ifneq ($(LEVEL_SUFFIX),)
+XCHECK_BENCH := $(XCHECK_DIR)/xcheck.sv
+$(XCHECK_BENCH): scripts/xcheck.sv
+	@mkdir -p $(dir $@)
+	sed -E 's/^(\s*)waterbuck_mcp(\s+dut\b)/\1$(DESIGN_TOP)\2/' $< > $@
+	@test "$$(grep -cE '^\s*$(DESIGN_TOP)\s+dut\b' $@)" = 1 || { echo "$@ holds no $(DESIGN_TOP) as dut"; rm $@; exit 1; }
+xcheck-sim: $(XCHECK_BENCH)
+endif
 
 include tools/xcheck.mk
 
@@ -63,6 +73,6 @@ slvt-share:
 # figures, and the idle ratio is judged from them.
 .PHONY: power
 power idle-ratio: $(SIM_MODELS)
-	python3 scripts/idle_ratio.py $(CHECK_NETLIST) --def $(CHECK_DEF) --models $(SIM_MODELS) \
+	python3 scripts/idle_ratio.py $(CHECK_NETLIST) --def $(CHECK_DEF) --models $(SIM_MODELS) --design $(DESIGN_JSON) \
 		--sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/idle_ratio --threads $(THREADS) \
 		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))

@@ -3,7 +3,8 @@
 # times it at SS for setup and at FF for hold, and writes BUILD/reports/paths.rpt.
 .PHONY: paths lane-size
 paths:
-	python3 scripts/path_report.py $(BUILD) --sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --threads $(THREADS)
+	python3 scripts/path_report.py $(BUILD) --sdc $(SDC_FUNC) --platform $(PLATFORM_DIR) --threads $(THREADS) \
+		$(if $(INSTANCE_PREFIX),--prefix $(INSTANCE_PREFIX))
 
 lane-size:
 	python3 scripts/lane_size.py $(BUILD) --platform $(PLATFORM_DIR)

@@ -34,13 +34,15 @@ class Results:
             self.failed += 1
 
 
-def read_settings(path):
+def read_settings(paths):
+    # A later file wins over an earlier one, and the environment over both, as in the flow.
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = os.environ.get(match.group(1), match.group(2))
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = os.environ.get(match.group(1), match.group(2))
     return settings
 
 
@@ -152,7 +154,8 @@ def read_chains(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF (the global or the detailed placement)")
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "config.mk"))
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, repeated for a level's own file after flow/config.mk")
     parser.add_argument("--floorplan-def", help="DEF after the scan swap; default 2_scan.def beside the placed DEF")
     parser.add_argument("--chains", help="chain definition; default scan_chains.txt beside the placed DEF")
     parser.add_argument("--platform", default=os.environ.get(
@@ -163,7 +166,7 @@ def main():
     chains_file = args.chains or os.path.join(folder, "scan_chains.txt")
 
     results = Results()
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or [os.path.join(ROOT, "flow", "config.mk")])
     sizes = read_sizes(args.platform)
     placed = read_def(args.def_file)
     components = placed["components"]
@@ -194,6 +197,14 @@ def main():
     planned = float(settings["CORE_ASPECT_RATIO"])
     results.check("outline", abs(aspect - planned) <= 0.15,
                   f"height over width {aspect:.2f}, planned {planned:g} +- 0.15, long edges west and east")
+    if settings.get("CORE_WIDTH") and settings.get("CORE_HEIGHT"):
+        width, height = float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"])
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        results.check("frozen outline", 0 <= core_width - width < 0.054 and 0 <= core_height - height < 0.27,
+                      f"core {core_width:.3f} x {core_height:.3f} um, frozen at {width:g} x {height:g} um "
+                      "rounded up to sites and rows")
+    else:
+        print("note: no outline is frozen in the settings, so the core follows the netlist")
 
     # MACROS
     macros = {name: item for name, item in components.items() if item[0] in ("fakeram_256x128", "fakeram7_256x32")}
@@ -261,6 +272,23 @@ def main():
         print("note: the cells are not legalized yet, so the halos are held by their blockages, not by cell places")
         results.check("halo blockages", covered == len(macro_boxes),
                       f"{covered} of {len(macro_boxes)} macros have a placement blockage over their halo")
+
+    # ROOT CLOCK GATES
+    side = float(settings["ROOT_GATE_REGION"])
+    centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    roots = {name: item for name, item in components.items()
+             if item[0].startswith("ICG") and fnmatch.fnmatchcase(name, settings["ROOT_GATES"])}
+    away = []
+    for name, item in roots.items():
+        if item[1] is None or item[0] not in sizes:
+            away.append(name)
+            continue
+        left, bottom, right, top = box(item, sizes)
+        if abs((left + right) / 2 - centre_x) > side / 2 or abs((bottom + top) / 2 - centre_y) > side / 2:
+            away.append(name)
+    results.check("root clock gates", bool(roots) and not away,
+                  f"{len(roots) - len(away)} of {len(roots)} gates matching {settings['ROOT_GATES']} within "
+                  f"{side:g} um square at the core's centre {away[:4]}")
 
     # PINS
     signal_pins = {name: pin for name, pin in placed["pins"].items() if pin[2] == "SIGNAL"}

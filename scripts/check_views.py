@@ -6,7 +6,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-TOP = "waterbuck_mcp"
 CORNERS = ("SS", "FF")
 FLAVOURS = ("LVT", "SLVT", "RVT")
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
@@ -20,11 +19,11 @@ def fail(failures, text):
 
 
 # PIN SHAPES
-def read_lef(path):
+def read_lef(path, top):
     text = Path(path).read_text()
-    macro = re.search(rf"^MACRO {TOP}\b(.*?)^END {TOP}\b", text, re.S | re.M)
+    macro = re.search(rf"^MACRO {top}\b(.*?)^END {top}\b", text, re.S | re.M)
     if not macro:
-        raise ValueError(f"{path}: no MACRO {TOP}")
+        raise ValueError(f"{path}: no MACRO {top}")
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1))
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", macro.group(1), re.S | re.M):
@@ -70,8 +69,8 @@ def edge(shapes, size):
     return "/".join(sorted(sides)) or "core"
 
 
-def check_lef(lef, layout, failures):
-    lef_size, lef_pins = read_lef(lef)
+def check_lef(lef, top, layout, failures):
+    lef_size, lef_pins = read_lef(lef, top)
     def_size, def_pins = read_def(layout)
     print(f"outline: LEF {lef_size[0]:.3f} x {lef_size[1]:.3f} um, DEF {def_size[0]:.3f} x {def_size[1]:.3f} um")
     if any(abs(a - b) > 0.0005 for a, b in zip(lef_size, def_size)):
@@ -147,14 +146,14 @@ def port_sdc(func_sdc):
     return "\n".join(lines) + "\n"
 
 
-def wrapper(netlist):
+def wrapper(netlist, top):
     text = Path(netlist).read_text()
-    start = text.index(f"module {TOP}")
+    start = text.index(f"module {top}")
     body = text[start:text.index("endmodule", start)]
     ports = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", body, re.M)
     lines = [f"module view_wrapper ({', '.join(name for _, _, name in ports)});"]
     lines += [f"  {direction} {bits or ''}{name};" for direction, bits, name in ports]
-    lines += [f"  {TOP} block ({', '.join(f'.{name}({name})' for _, _, name in ports)});", "endmodule"]
+    lines += [f"  {top} block ({', '.join(f'.{name}({name})' for _, _, name in ports)});", "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -212,16 +211,16 @@ def check_liberty(views, args, failures):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist, spef, sdc = (Path(path).resolve() for path in (args.netlist, args.spef, args.sdc))
-    (work / "wrapper.v").write_text(wrapper(netlist))
+    (work / "wrapper.v").write_text(wrapper(netlist, args.top))
     constraints = port_sdc(sdc)
     rows = []
     for corner in CORNERS:
         name = corner.lower()
         flat = work / f"flat_{name}.tcl"
         flat.write_text("".join(f"read_liberty {lib}\n" for lib in corner_libs(args.platform, corner))
-                        + f"read_verilog {netlist}\nlink_design {TOP}\nread_spef {spef}\n" + constraints)
+                        + f"read_verilog {netlist}\nlink_design {args.top}\nread_spef {spef}\n" + constraints)
         model = work / f"model_{name}.tcl"
-        model.write_text(f"read_liberty {Path(views).resolve()}/{TOP}_{name}.lib\n"
+        model.write_text(f"read_liberty {Path(views).resolve()}/{args.top}_{name}.lib\n"
                          f"read_verilog {work}/wrapper.v\nlink_design view_wrapper\n" + constraints)
         rows += compare(corner, run_sta(flat, work / f"flat_{name}.log", args.threads),
                         run_sta(model, work / f"model_{name}.log", args.threads), args, failures)
@@ -233,6 +232,7 @@ def check_liberty(views, args, failures):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the layout they were cut from.")
     parser.add_argument("views", help="folder with the LEF and the Liberty models")
+    parser.add_argument("--top", default="waterbuck_mcp", help="the level's top, which names the views")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--spef", required=True, help="final parasitics")
@@ -246,7 +246,7 @@ def main():
 
     failures = []
     try:
-        check_lef(f"{args.views}/{TOP}.lef", args.layout, failures)
+        check_lef(f"{args.views}/{args.top}.lef", args.top, args.layout, failures)
         check_liberty(args.views, args, failures)
     except (OSError, ValueError, RuntimeError, AttributeError, subprocess.SubprocessError) as error:
         fail(failures, f"check did not run: {error}")

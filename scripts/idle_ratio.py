@@ -22,7 +22,7 @@ LEAKAGE_CORNER = ("SS", 0.63, 100.0)  # thermal budget
 
 WRAPPER = """`timescale 1ns/1ps
 module power_top;
-  waterbuck_mcp_tb tb ();
+  {bench_top} tb ();
   real   from_ns;
   real   to_ns;
   string file;
@@ -282,7 +282,10 @@ def main():
     for path in inputs:
         if not path.is_file():
             stop(f"input {path} is missing")
-    period_ns = json.loads(args.design.read_text())["clocks"][0]["period_ns"]
+    design = json.loads(args.design.read_text())
+    period_ns = design["clocks"][0]["period_ns"]
+    bench_top = design["bench"]["top"]
+    bench_defines = design["bench"].get("defines") or []
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -317,11 +320,11 @@ def main():
     stubs = work / "physical_cells.v"
     stubs.write_text("".join(f"module {cell} ();\nendmodule\n" for cell in missing))
     wrapper = work / "power_top.sv"
-    wrapper.write_text(WRAPPER)
+    wrapper.write_text(WRAPPER.replace("{bench_top}", bench_top))
     sources = [*args.models, stubs, args.netlist, args.bench, wrapper]
     build = work / "obj"
     binary = build / "power_sim"
-    digest = hashlib.sha256()
+    digest = hashlib.sha256(" ".join(bench_defines).encode())
     for path in sources:
         digest.update(path.read_bytes())
     digest = digest.hexdigest()
@@ -330,6 +333,7 @@ def main():
     if not args.reuse_activity and not (binary.is_file() and stamp.is_file() and stamp.read_text() == digest):
         command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "power_top",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace-saif", "--trace-underscore",
+                   *(f"+define+{name}" for name in bench_defines),
                    "-Mdir", str(build), "-o", "power_sim", *map(str, sources)]
         status = run_logged(command, work / "build.log", args.timeout)
         if status != 0:

@@ -387,14 +387,17 @@ def main():
     parser.add_argument("--root", default=".", help="project folder, from which the constraints are read")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
-    parser.add_argument("--stall-flop", default="u_pred_out.stall_q*")
-    parser.add_argument("--root-gates", default="u_gate_*.u_icg")
+    parser.add_argument("--prefix", default="", help="instance prefix of the level's design (u_core. at the derivative)")
+    parser.add_argument("--stall-flop", default="u_pred_out.stall_q*", help="pattern below the prefix")
+    parser.add_argument("--root-gates", default="u_gate_*.u_icg", help="pattern below the prefix")
     parser.add_argument("--work", help="folder for the session logs; default BUILD/reports")
     parser.add_argument("--out", help="report file; default WORK/paths.rpt")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    args.stall_flop = args.prefix + args.stall_flop
+    args.root_gates = args.prefix + args.root_gates
     args.def_file = args.def_file or os.path.join(args.build, "6_final.def")
     args.spef = args.spef or os.path.join(args.build, "6_final.spef")
     args.work = args.work or os.path.join(args.build, "reports")

@@ -8,6 +8,7 @@ import sys
 
 CHAINS = 16
 TB_TOP = "scan_shift_tb"
+BENCH_DUT = "waterbuck_mcp"
 
 
 def read_chains(path):
@@ -61,6 +62,7 @@ def main():
     parser.add_argument("--chains", type=pathlib.Path, required=True)
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--bench", type=pathlib.Path, default=pathlib.Path("tb/scan_shift_tb.sv"))
+    parser.add_argument("--top", default="waterbuck_mcp", help="the level's top, which the netlist defines")
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/checks/scan_shift"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -123,6 +125,17 @@ def main():
     stubs = args.work / "physical_cells.v"
     stubs.write_text("".join(f"module {cell} ();\nendmodule\n" for cell in missing))
 
+    # LEVEL
+    # The bench holds release 1.0's top as dut. Another level runs it from a copy that
+    # names its own top, which has the same ports.
+    bench = args.bench
+    if args.top != BENCH_DUT:
+        text, count = re.subn(rf"^(\s*){BENCH_DUT}(\s+dut\b)", rf"\g<1>{args.top}\g<2>", bench.read_text(), flags=re.M)
+        if count != 1:
+            stop(f"{bench} holds {count} instances of {BENCH_DUT} as dut, expected one")
+        bench = args.work / bench.name
+        bench.write_text(text)
+
     # SIMULATION
     plan = args.work / "plan.hex"
     plan.write_text("".join(f"{chains[index]['flops']:x}\n" for index in range(CHAINS)))
@@ -131,7 +144,7 @@ def main():
                "--top-module", TB_TOP, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique",
                "-Mdir", str(build), "-o", TB_TOP,
-               *map(str, args.models), str(stubs), str(args.netlist), str(args.bench)]
+               *map(str, args.models), str(stubs), str(args.netlist), str(bench)]
     log = args.work / "build.log"
     try:
         with log.open("w") as out:
