@@ -210,3 +210,61 @@ Runs).
      - No design change. The plan states the block-size assumption. Packing small chroma
        blocks into one sub-block is not part of this block.
      - none; stated in the plan
+
+Three-lane derivative
+---------------------
+
+The plan of the three-lane macro ``waterbuck_mcp_l3`` (Waterbuck-MCP plan, Three-lane
+schedule) was reviewed in the same way, against the requirements and release 1.0's plan. It
+gave rows 28 to 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Reading a word once and holding it, with one read ahead, put samples 17 to 21 cycles
+       after their read. In the workload, beat 1 of output row 1 (columns 4 to 7) was filtered
+       from a word read two serving cycles earlier and reached the port 21 cycles after that
+       read. Where a row ended on a cycle boundary the rule also needed two reads in one
+       cycle.
+     - high
+     - Every serving cycle reads the word that holds its last column, and the second segment
+       register keeps the previous serving cycle's word. Every beat is then 15 cycles from
+       its first read.
+     - RTL depth assertion on every beat at 3 lanes; the schedule simulation, which gives the
+       depth of every beat for every step and fraction
+   * - 29
+     - With each reference streaming its own rows and reference 0's results held for a whole
+       row, a compound sub-block at vertical steps 1024 and 2048 put reference 0's column 0
+       one serving cycle early (17 cycles), and about 36 cycles at larger leads.
+     - high
+     - Both references keep release 1.0's row slots in lock-step, so column c of both is in
+       the same lane one cycle apart, and the hold is one cycle. The slot count stays at 23
+       and 38.
+     - the ``vsteps`` case (steps 1024 and 2048 both ways and other unequal pairs) at 3
+       lanes with the depth assertion; the schedule simulation's hold check
+   * - 30
+     - Beats complete 2, 2 and 4 cycles apart within a row, while the interface specification
+       said that a toggling ready costs nothing because beats are 4 cycles apart.
+     - medium
+     - The interface specification gives the new spacing, the cost of each ready pattern and
+       why the two-beat skid still holds every beat in flight.
+     - ``stalls`` at 3 lanes with every ready pattern and a throughput figure for each; the
+       RTL skid assertion
+   * - 31
+     - The size estimate left out the window select that the column stream forces. Every
+       lane reads all 16 columns of both references (32-way in place of 16-way, about 4,300
+       cells), any lane writes any column (360), and the chroma mask is read from two rows
+       (1,500). The estimate is about 52,000 to 54,000 placed cells, not 49,000, and V1
+       becomes a path at risk.
+     - medium
+     - The estimate is about 52,000 placed cells, and V1's 32-way select is named beside H1
+       as a path at risk. Three lanes still come nearest the planned size.
+     - the first synthesis's count by part against the estimate; V1 and H1 paths at SS at
+       placement

@@ -353,6 +353,62 @@ read (a row that is already in the window is read and filtered again). From that
 the cycle in which the sample's beat is first shown on ``pred_data``, 15 cycles pass with
 ``pred_ready`` high, against the limit of 16.
 
+Beat spacing at 3 lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the three-lane macro (``waterbuck_mcp_l3``) the lanes deliver three samples of an output
+row in each cycle pair, so the beats of a row are complete 2, 2 and 4 cycles apart, in one of
+the three rotations of that pattern. Consecutive rows follow 2 or 4 cycles apart, or 12 or 14
+when the sequencer spends a slot without an output row between them. Beats are thus at least 2
+cycles apart, and the depth stays 15 cycles.
+
+The two-entry buffer still holds every beat in flight. After an edge with ``pred_ready`` at 1
+the buffer can be full only if that edge both took a beat out and put one in. The next beat
+comes at least two unstalled cycles later, so at the edge in between either ``pred_ready`` is
+1 and a beat leaves, or it is 0 and the stall flop is set, which stops the pipeline before the
+next beat can enter.
+
+What a receiver costs depends on its ready pattern. The figures below come from a simulation
+of the port (stall flop, two-entry buffer) behind identical compound sub-blocks. "Waits for
+valid" raises ready for one cycle in the cycle after it sees ``pred_valid`` with ready low,
+"toggles" inverts ready every cycle, and "low k every m" holds ready at 0 for the first k
+cycles of every m. Figures are cycles per sub-block, averaged over 30 sub-blocks. The
+time between two single sub-blocks can differ from the average by one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pred_ready``
+     - unit vertical step
+     - 2x vertical step
+   * - always 1
+     - 246
+     - 406
+   * - waits for valid
+     - 246
+     - 406
+   * - toggles
+     - 246
+     - 406
+   * - low 1 every 3, low 1 every 4, low 2 every 4
+     - 246
+     - 406
+   * - low 3 every 4
+     - 328
+     - 448
+   * - low 4 every 8
+     - 248
+     - 408
+   * - low 8 every 16
+     - 328
+     - 448
+   * - low 16 every 32
+     - 352
+     - 576
+
+A receiver that takes a beat at least every other cycle therefore costs nothing. Longer low
+windows catch the 2-cycle bursts with a full buffer and stall the pipeline.
+
 Throughput
 ----------
 

@@ -478,6 +478,147 @@ bits hold it. From the window's real range the compound predictions lie from -20
 36,956. The blend forms ``a*x + b*y`` with ``a + b`` at most 120 and ``|x|, |y|`` below
 2^16, which 24 bits hold.
 
+Three-lane schedule
+-------------------
+
+The three-lane derivative (``waterbuck_mcp_l3``, ``LANES`` = 3) keeps the sequencer of
+Schedule. Its decisions for a period are now called a row slot, and both references take them
+in lock-step, exactly as at 2 lanes: in each slot a reference filters one new window row,
+filters its newest row again when the output row runs, or idles. A sub-block therefore has the
+same S slots as it has periods at 2 lanes (at most 23 at vertical steps up to 1024 and 38 for
+any pair). Only the mapping of a slot's 16 columns onto cycles changes.
+
+Column stream
+~~~~~~~~~~~~~
+
+Column c of slot s is position ``p = 16*s + c`` of the sub-block. The sub-block runs in cycle
+pairs n = 0 to ``P - 1`` with ``P = ceil(16*S/3)``. Cycle 2n serves reference 0 and cycle
+2n + 1 reference 1, and lane k takes position ``3n + k`` in both. The lanes do not stop at a
+group or slot end, so one cycle can take column 15 of one slot and columns 0 and 1 of the
+next. A position at or beyond ``16*S`` is idle, so the last pair of a sub-block may leave
+lanes idle, and a pair never mixes two sub-blocks. The next sub-block's first pair follows at
+once, and a sub-block takes ``2*P`` cycles: 246 at S = 23 and 406 at S = 38.
+
+Each lane takes its work bits from the slot of its own position:
+
+- ``h`` (read, horizontal filter, window write) when the slot filters a row of the cycle's
+  reference, a new row or the newest row again,
+- ``v`` (window read, vertical filter) when the slot runs an output row and the command reads
+  the cycle's reference,
+- ``b`` (blend) in the reference 1 cycle when the slot runs an output row, also in a
+  single-reference sub-block.
+
+Reads and segment registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle that serves reference x and has a lane with ``h``, the port reads the word that
+holds the cycle's last filtered column: word ``2*h_row + c/8`` of the sub-block's half, from
+the last such lane's slot and column. Each reference has two segment registers. On every read
+the current segment moves into the second register. Three columns cross at most one word
+boundary, so a lane whose column lies in another word than the one read belongs to the earlier
+group or slot, and its word is the one read in the previous cycle that served the same
+reference. It takes its taps from the second register. No lane needs an older word.
+
+Column groups end on beat boundaries, so the first column of a beat is always filtered from the
+word read in its own cycle. The tap select of a lane reaches into both segments, but each
+column's 8 taps lie inside its own 24-sample word, at offsets 0 to 14.
+
+Window and vertical lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At H3 each lane with ``h`` writes its sample into column c, row slot ``h_row`` modulo 8 of the
+cycle's reference. At V1 each lane with ``v`` reads rows ``base`` to ``base + 7`` (modulo 8) of
+its own column and filters them with the phase of its slot. A cycle can cross an output row,
+so every vertical lane carries its own output row, phase and row base in the token. Lane k
+takes column ``(3n + k) % 16``, so every lane writes every column and reads every column of
+both references, a 32-way select in V1 in place of 16-way. A window row that a slot
+overwrites is read only by earlier slots, so the write to a column comes at least 16
+positions, five cycle pairs, after the last read of the old row.
+
+Blend and masks
+~~~~~~~~~~~~~~~
+
+Column c of both references falls into the same lane in the two cycles of one pair, so the two
+predictions of a sample meet in B1 of the reference 1 cycle with reference 0's result held for
+one cycle, as at 2 lanes.
+
+- The wedge weights of a pair come from mask words ``4*r + c/4``. Three columns of one or two
+  rows touch at most two words, and the earlier one is always the newest word of the pair
+  before. The mask buffer therefore reads at most one new word per pair and keeps the previous
+  one.
+- In a chroma difference-weighted sub-block the chroma mask is read for up to three columns of
+  up to two rows in a pair.
+- In a luma difference-weighted sub-block a column pair (2j, 2j + 1) can be split between two
+  cycle pairs, so the chroma mask write cannot form its 2x2 sums one lane pair at a time.
+
+Output
+~~~~~~
+
+Samples of an output row reach ``pred_out`` in column order, three in a pair. A beat (columns
+4b to 4b + 3 of one row) is complete in O1 of the pair that holds its fourth column and enters
+the output buffer at the end of O2. Within a row, beats complete 2, 2 and 4 cycles apart, in an
+order that depends on how the row lines up with the pairs. A beat never mixes sub-blocks, and
+``pred_last`` marks the 64th.
+
+A beat's first column and its fourth lie in consecutive pairs, so every beat enters the output
+buffer 14 cycles after the read of its first column and is shown on ``pred_data`` one cycle
+later. The depth is 15 cycles, as at 2 lanes, and the RTL assertion keeps its form (15 allowed
+to the buffer entry).
+
+Simulation of the schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/schedule_sim.py`` simulates these rules on its own, without the model's schedule code,
+and compares every cycle, lane, read and beat with the model's ``lane_schedule``. The first
+window rows of a sub-block change only where ``frac_y + r*step_y`` crosses a multiple of 1024,
+so 835 classes stand for every vertical step from 64 to 2048 at every fraction. The run counts
+the slots of all 697,225 pairs of classes and simulates 5,510 sub-blocks back to back (every
+class alone, with itself, and with the unit and the 2x step in either reference, and 500
+random pairs), tracking the segment registers, the window slots and the mask words. The taps
+are checked for every horizontal step at every fraction. ``python3 model/schedule_sim.py``
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 3 lanes
+     - 2 lanes
+     - limit at 3 lanes
+   * - cycles per sub-block, both references at the unit vertical step
+     - 246
+     - 368
+     - 253
+   * - largest, any pair of steps up to 1024
+     - 246
+     - 368
+     - 253
+   * - cycles per sub-block, both references at the 2x step
+     - 406
+     - 608
+     - 413
+   * - largest, any pair of steps
+     - 406
+     - 608
+     - 413
+   * - depth of every beat, first read to ``pred_data``
+     - 15
+     - 15
+     - 16
+   * - tap offsets in a segment
+     - 0 to 14
+     - 0 to 14
+     - 0 to 16
+   * - cycles between beats
+     - 2, 4, 12, 14
+     - 4, 20
+     -
+
+No lane needed a word older than the previous serving cycle's, no window slot was rewritten
+before its last read, and no pair needed more than one new mask word. The run fails when a
+wrong rule is planted (``--fault read-first``, ``no-second`` or ``no-refilter``), and the
+model's tests run it with and without the faults.
+
 Clocks, resets and gating
 -------------------------
 
@@ -755,6 +896,53 @@ buffer trees. The chain definition is written with the database as ``scan_chains
 The first synthesis gave 10,512 flops, 657 a chain, and one lockup latch. Clock gates that
 synthesis inferred come with their test enable tied low, and the scan step joins it to
 ``scan_en``.
+
+Three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+``waterbuck_mcp_l3`` is laid out by the same scripts with the same arrangement as release
+1.0: the reference buffers 2x2 at the west edge with their pins facing the 16.5 um channel,
+the mask buffers in the north-east corner, the pins on the same edges and layers with
+``pred_*`` over 40 um at mid-height of the east edge, and the root gates in the 10.8 um
+region at the centre. The scripts place only the macros, the pins and the root gates. The
+lanes, the window, the blend and the control go where the timing-driven placement takes
+them from the pins and macros. In release 1.0 this put the horizontal lanes between
+the two references' segment registers, the window and vertical lanes in the middle, the
+blend and output at the middle of the east edge, the control along the north edge and the
+registers and scan logic along the south edge.
+
+The core is computed at the floorplan for 54% from the scan-inserted 3-lane netlist, with
+height over width 1.5, as in Core size. It is not frozen yet. The derivative's flow settings
+leave ``CORE_WIDTH`` and ``CORE_HEIGHT`` empty until its RTL freeze, and then hold the core
+that the frozen netlist gave. Until the first 3-lane synthesis we take the cell area to grow
+with the planned count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - standard cells, scan flops counted, ``6,243 * 52,000 / 36,388`` from release 1.0's netlist
+     - 8,921 um2
+   * - macros
+     - 6,320 um2
+   * - core area at 54%
+     - 28,224 um2
+   * - core, height over width 1.5, on the row and site grid
+     - 137.21 x 206.01 um (763 rows of 2,541 sites)
+   * - die, with a 2.16 um margin on each side
+     - 141.53 x 210.33 um
+
+The height is well above the 184.16 um that the two reference rows need, so the band
+between the rows grows from about 16 um to about 36 um. The stall flop at the east edge sits
+about 69 um from the root gates in place of 62 um, which adds about 2 ps to the 16 ps of
+wire measured on ``be-3``. The budget is measured again on the derivative's final layout.
+
+Every instance of the derivative lies below ``u_core``, so its settings give the patterns of
+the reference and mask buffers, the root gates and the synchronizers' first stages with that
+prefix. The floorplan stops when a macro pattern matches other than exactly one macro, or no
+root gate matches, and the floorplan check holds the placed design to the level's own
+settings, including its frozen outline once there is one.
 
 Power grid
 ----------

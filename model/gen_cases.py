@@ -490,10 +490,43 @@ def order_case():
     return case
 
 
+def vsteps_case():
+    rng = random.Random(909)
+    case = Case("vsteps", 1)
+    frames = [Frame(rng, 160, 192, 10), Frame(rng, 176, 160, 10)]
+    double = 2 * UNIT_SCALE
+
+    # (mode, filters, reference 0 scales, reference 1 scales), scales as (xScale, yScale)
+    plans = (
+        (model.MODE_AVERAGE, (0, 0), (UNIT_SCALE, UNIT_SCALE), (UNIT_SCALE, double)),
+        (model.MODE_AVERAGE, (2, 1), (UNIT_SCALE, double), (UNIT_SCALE, UNIT_SCALE)),
+        (model.MODE_DISTANCE, (1, 2), (double, UNIT_SCALE), (double, double)),
+        (model.MODE_WEDGE, (0, 2), (double, double), (20000, UNIT_SCALE)),
+        (model.MODE_DIFFERENCE, (2, 2), (UNIT_SCALE, UNIT_SCALE), (double, double)),
+        (model.MODE_AVERAGE, (1, 0), (17976, 1024), (UNIT_SCALE, double)),
+        (model.MODE_DISTANCE, (2, 0), (UNIT_SCALE, double), (24000, 1024)),
+        (model.MODE_AVERAGE, (0, 1), (double, 8192), (double, 24576)),
+        (model.MODE_WEDGE, (1, 1), (20480, 24576), (UNIT_SCALE, 8192)),
+        (model.MODE_AVERAGE, (2, 2), (UNIT_SCALE, 16000), (double, 17600)),
+        (model.MODE_DIFFERENCE, (0, 0), (30000, 31000), (17000, 12000)),
+        (model.MODE_DISTANCE, (1, 1), (double, double), (UNIT_SCALE, 16400)),
+    )
+    for index, (mode, filters, scales0, scales1) in enumerate(plans):
+        width, height = ((16, 16), (32, 16), (16, 32))[index % 3]
+        vectors = [random_vector(rng, 24), random_vector(rng, 24)]
+        mask = wedge_mask(rng, width, height) if mode == model.MODE_WEDGE else None
+        block = make_block(frames, 0, 16 * (index % 4), 16 * (index // 4), width, height, mode,
+                           filters, [scales0, scales1], vectors, random_weights(rng, mode),
+                           rng.randrange(2), mask)
+        case.add_block(block, ("interleaved", "sequential", "swapped")[index % 3],
+                       pos_x=2 * index, pos_y=4)
+    return case
+
+
 def all_cases():
     return (workload_case(), vstep2_case(), modes_case("modes8", 8, 808),
             modes_case("modes10", 10, 1010), block64_case(), chroma_case(), masks_case(),
-            limits_case(), order_case())
+            limits_case(), order_case(), vsteps_case())
 
 
 def main():
@@ -510,8 +543,9 @@ def main():
                  summary["checked"], min(periods), max(periods),
                  sum(periods) / len(periods),
                  model.PERIOD_CYCLES * sum(periods) / len(periods)))
-        print("          periods %s, largest prediction %d"
-              % (" ".join(str(p) for p in periods), summary["largest"]))
+        print("          periods %s, largest prediction %d, at 3 lanes %.1f cycles"
+              % (" ".join(str(p) for p in periods), summary["largest"],
+                 sum(2 * -(-16 * p // 3) for p in periods) / len(periods)))
     print("total %d bytes" % total)
 
 

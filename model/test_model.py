@@ -6,12 +6,13 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import schedule_sim
 import waterbuck_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "vstep2", "modes8", "modes10", "block64", "chroma", "masks",
-              "limits", "order")
+              "limits", "order", "vsteps")
 UNIT = 1 << model.REF_SCALE_SHIFT
 
 
@@ -448,6 +449,75 @@ def test_periods_general_rule():
         assert both >= max(periods(step, None, frac), 23)
 
 
+def random_command(rng):
+    mode = rng.randrange(2)
+    fields = dict(mode=mode)
+    for x in range(1 + mode):
+        fields["step_y%d" % x] = rng.choice((64, 1024, 2048, rng.randint(64, 2048)))
+        fields["frac_y%d" % x] = rng.randrange(1024)
+    return model.Command(**fields)
+
+
+def test_two_lanes_keep_the_period_schedule():
+    rng = random.Random(16)
+    for _ in range(100):
+        command = random_command(rng)
+        periods = model.subblock_periods(command)
+        assert model.subblock_cycles(command, 2) == model.PERIOD_CYCLES * periods
+        schedule = model.lane_schedule(command, 2)
+        for cycle, entries in enumerate(schedule.work):
+            within = cycle % model.PERIOD_CYCLES
+            for lane, entry in enumerate(entries):
+                assert entry.slot == cycle // model.PERIOD_CYCLES
+                assert entry.column == 8 * (within // 8) + 2 * ((within // 2) % 4) + lane
+                assert entry.segment in (None, model.SEGMENT_CURRENT)
+        assert [beat.depth for beat in schedule.beats] == [15] * model.BEATS
+
+
+def test_three_lane_schedule():
+    rng = random.Random(17)
+    for _ in range(100):
+        command = random_command(rng)
+        periods = model.subblock_periods(command)
+        schedule = model.lane_schedule(command, 3)
+        assert schedule.cycles == 2 * -(-16 * periods // 3)
+        assert [(beat.row, beat.column) for beat in schedule.beats] == [
+            (b // 4, 4 * (b % 4)) for b in range(model.BEATS)]
+        assert {beat.depth for beat in schedule.beats} == {15}
+        completes = [beat.complete for beat in schedule.beats]
+        assert min(b - a for a, b in zip(completes, completes[1:])) == 2
+    unit = model.Command(mode=1, step_y0=1024, step_y1=1024)
+    double = model.Command(mode=1, step_y0=2048, step_y1=1024, frac_y1=700)
+    assert model.subblock_cycles(unit, 3) == 246 and model.subblock_cycles(double, 3) == 406
+
+
+def test_step_classes_cover_every_fraction():
+    classes = schedule_sim.step_classes()
+    for step in (64, 100, 777, 1023, 1024, 1025, 1536, 2047, 2048):
+        seen = {schedule_sim.first_rows(step, fraction) for fraction in range(1024)}
+        assert seen <= set(classes), step
+    assert len(classes) == 835
+
+
+def test_schedule_simulation():
+    figures, failures = schedule_sim.run(3, random_pairs=500)
+    assert not failures, failures.examples
+    assert figures["unit"] == 246 and figures["upto_unit"] == 246
+    assert figures["double"] == 406 and figures["any_pair"] == 406
+    assert figures["depths"] and set(figures["depths"]) == {15}
+    assert min(figures["spacings"]) == 2
+    assert figures["tap_offsets"] == (0, 14)
+    costs = {name: cycles for name, cycles, _, _ in figures["port_unit"]}
+    assert costs["high"] == costs["after valid"] == costs["toggle"] == 246
+
+
+def test_schedule_simulation_finds_planted_faults():
+    for fault, kind in (("read-first", "segment"), ("no-second", "segment"),
+                        ("no-refilter", "depth")):
+        _, failures = schedule_sim.run(3, fault, random_pairs=0, every=50)
+        assert failures.count[kind] and failures.count["model"], fault
+
+
 # CASE FILES
 
 def test_cases_present():
@@ -494,6 +564,13 @@ def test_case_contents():
         steps = {command.step_y0 for command in commands} | {command.step_y1 for command in commands}
         assert steps == {1024 if name == "workload" else 2048}, name
         assert all(command.mode in (1, 2) for command in commands), name
+    commands = [model.Command.decode(word)
+                for word in model.read_case(os.path.join(CASES, "vsteps"))["cmd.hex"]]
+    pairs = {(command.step_y0, command.step_y1) for command in commands}
+    assert {(1024, 2048), (2048, 1024)} <= pairs
+    assert all(command.mode != model.MODE_SINGLE for command in commands)
+    assert sum(command.step_y0 != command.step_y1 for command in commands) >= 12
+    assert any(command.step_x0 == command.step_x1 == 2048 for command in commands)
 
 
 def test_replay_finds_corruption():

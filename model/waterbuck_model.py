@@ -380,25 +380,167 @@ def check_command(command):
 
 # THROUGHPUT
 
-def subblock_periods(command):
-    """Periods of 16 cycles that the sequencer spends on one sub-block (legal fields)."""
+class RowSlot:
+    """Decisions of one period of release 1.0, a slot of 16 columns in the lane stream."""
+
+    def __init__(self):
+        self.run_h = [False, False]
+        self.new_row = [False, False]
+        self.h_row = [0, 0]
+        self.run_v = False
+        self.v_row = 0
+        self.base = [0, 0]
+        self.vphase = [0, 0]
+        self.last = False
+
+
+def row_slots(command):
+    """The sequencer's decisions for one sub-block (legal fields), one per period."""
     references = command.reads()
     rows = {x: window_rows(command.step_y(x)) for x in references}
     filtered = {x: 0 for x in references}
     output_row = 0
-    periods = 0
+    slots = []
     while output_row < SUBBLOCK:
-        periods += 1
-        first = {x: (command.frac_y(x) + output_row * command.step_y(x)) >> 10
-                 for x in references}
+        slot = RowSlot()
+        position = {x: command.frac_y(x) + output_row * command.step_y(x) for x in references}
+        first = {x: position[x] >> 10 for x in references}
         for x in references:
             if filtered[x] < rows[x] and filtered[x] <= first[x] + 7:
+                slot.run_h[x] = True
+                slot.new_row[x] = True
+                slot.h_row[x] = filtered[x]
                 filtered[x] += 1
         if all(first[x] + 7 == filtered[x] - 1 for x in references):
+            slot.run_v = True
+            slot.v_row = output_row
+            slot.last = output_row == SUBBLOCK - 1
+            for x in references:
+                slot.base[x] = first[x]
+                slot.vphase[x] = (position[x] >> 6) & 15
+
+                # The newest row is filtered again, so that the output row is computed
+                # from reads of its own slot.
+                if not slot.run_h[x]:
+                    slot.run_h[x] = True
+                    slot.h_row[x] = first[x] + 7
             output_row += 1
-        if periods > 4 * rows[0] + 64:
+        slots.append(slot)
+        if len(slots) > 4 * rows[0] + 64:
             raise RuntimeError("sequencer makes no progress")
-    return periods
+    return slots
+
+
+def subblock_periods(command):
+    """Periods of 16 cycles that the sequencer spends on one sub-block (legal fields)."""
+    return len(row_slots(command))
+
+
+# LANE SCHEDULE
+
+# Stage offsets from the SRAM read, and from the reference 1 cycle for O1.
+STAGE_H3 = 4
+STAGE_V1 = 5
+STAGE_V3 = 7
+STAGE_B1 = 8
+STAGE_O1 = 10
+SEGMENT_CURRENT = 0
+SEGMENT_SECOND = 1
+
+
+class LaneWork:
+    def __init__(self, position, slot, column, h, v, b):
+        self.position = position
+        self.slot = slot
+        self.column = column
+        self.h = h
+        self.v = v
+        self.b = b
+        self.word = None
+        self.segment = None
+
+
+class BeatTiming:
+    def __init__(self, row, column, complete, first_read):
+        self.row = row
+        self.column = column
+        self.complete = complete
+        self.shown = complete + 2
+        self.first_read = first_read
+        self.depth = self.shown - first_read
+
+
+class LaneSchedule:
+    def __init__(self, lanes, slots, pairs):
+        self.lanes = lanes
+        self.slots = slots
+        self.pairs = pairs
+        self.cycles = 2 * pairs
+        self.work = []
+        self.reads = []
+        self.beats = []
+
+
+def lane_schedule(command, lanes):
+    """Cycle-by-cycle work of the lanes for one sub-block, cycles counted from its start.
+
+    Positions 16*s + c of the row slots are taken ``lanes`` a cycle pair, reference 0 in the
+    even cycle and reference 1 in the odd one. At 2 lanes this is release 1.0's period
+    schedule.
+    """
+    slots = row_slots(command)
+    references = command.reads()
+    positions = SUBBLOCK * len(slots)
+    schedule = LaneSchedule(lanes, slots, -(-positions // lanes))
+
+    for cycle in range(schedule.cycles):
+        reference = cycle % 2
+        pair = cycle // 2
+        entries = []
+        for lane in range(lanes):
+            position = lanes * pair + lane
+            if position >= positions:
+                entries.append(None)
+                continue
+            slot_index, column = divmod(position, SUBBLOCK)
+            slot = slots[slot_index]
+            entries.append(LaneWork(position, slot_index, column, slot.run_h[reference],
+                                    slot.run_v and reference in references,
+                                    slot.run_v and reference == 1))
+
+        # read the word of the last filtered column
+        filtering = [entry for entry in entries if entry is not None and entry.h]
+        word = None
+        for entry in filtering:
+            entry.word = 2 * slots[entry.slot].h_row[reference] + entry.column // 8
+            word = entry.word
+        for entry in filtering:
+            entry.segment = SEGMENT_CURRENT if entry.word == word else SEGMENT_SECOND
+        schedule.work.append(entries)
+        schedule.reads.append(word)
+
+    # beats, from the lanes that compute their samples
+    for slot_index, slot in enumerate(slots):
+        if not slot.run_v:
+            continue
+        for column in range(0, SUBBLOCK, 4):
+            complete = None
+            first_read = None
+            for offset in range(4):
+                pair = (SUBBLOCK * slot_index + column + offset) // lanes
+                lane = (SUBBLOCK * slot_index + column + offset) % lanes
+                complete = 2 * pair + 1 + STAGE_O1
+                for reference in references:
+                    cycle = 2 * pair + reference
+                    entry = schedule.work[cycle][lane]
+                    read = cycle if entry.segment == SEGMENT_CURRENT else cycle - 2
+                    first_read = read if first_read is None else min(first_read, read)
+            schedule.beats.append(BeatTiming(slot.v_row, column, complete, first_read))
+    return schedule
+
+
+def subblock_cycles(command, lanes):
+    return 2 * (-(-SUBBLOCK * subblock_periods(command) // lanes))
 
 
 # REFERENCE WINDOWS
