@@ -20,19 +20,21 @@ xcheck-sim: $(KIT_MODELS)
 # and memory, once for each seed. A run passes on exit 0 with BENCH PASS as its last line.
 RANDOM_SEEDS ?= 1 2
 RANDOM_DIR := $(CHECK_DIR)/random_start
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
-CLOCK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or []))')
+CLOCK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 .PHONY: random-start
 random-start:
 	@mkdir -p $(RANDOM_DIR)
-	@test -n "$(BENCH_RUNS)" || { echo "no testbench runs in design.json"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "no testbench runs in $(DESIGN_JSON)"; exit 1; }
 	@status=0; for test in $(BENCH_RUNS); do for seed in $(RANDOM_SEEDS); do \
 		log=$(RANDOM_DIR)/$$test.$$seed.log; result=0; \
 		$(POPPY) sim --top $(BENCH_TOP) --seed $$seed --threads $(THREADS) --build-threads $(THREADS) \
 			--two-state=random:$$seed --two-state-module $(DESIGN_TOP) \
+			$(addprefix +define+,$(BENCH_DEFINES)) \
 			$(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) tb/scan_clock_gates.sv $(BENCH_FILES) \
 			+test=$$test +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || result=$$?; \
 		if [ $$result -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|assertion failed' $$log; then \
