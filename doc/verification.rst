@@ -76,8 +76,9 @@ Runs
        high; prints ``FIGURE lanes``, ``FIGURE cycles_per_subblock``; its activity gives the
        sustained power
    * - ``vstep2``
-     - ``vstep2``
-     - 2x vertical step on both references; prints ``FIGURE cycles_per_subblock_vstep2``
+     - ``vstep2``, then ``vsteps``
+     - 2x vertical step on both references; prints ``FIGURE cycles_per_subblock_vstep2``;
+       compound sub-blocks at unequal vertical steps
    * - ``modes8``
      - ``modes8``
      - every mode and filter pair at 8 bits, random fractions and steps
@@ -93,10 +94,10 @@ Runs
      - luma difference-weighted quadrants followed by their Cb and Cr sub-blocks, and a
        ``DEPTH10`` change while commands are queued
    * - ``stalls``
-     - ``modes10``
+     - ``modes10``, then ``workload`` three times
      - random valid and ready on every handshake, ready held low until ``pred_valid``,
        ready toggling every cycle, a stall that starts in the cycle after each accepted
-       input
+       input; then each ready pattern with its throughput figure
    * - ``masks``
      - ``masks``
      - wedge sub-blocks with mask words paused at every word position and a long pause
@@ -125,6 +126,101 @@ cycles of its last reference read, and that the output buffer never holds more t
 beats. They start once a clock edge has seen the core reset. ``make random-start`` runs
 every run in the simulator from a random two-state start of the design, at seeds 1 and 2,
 and each must end with ``BENCH PASS`` and no failed assertion.
+
+Three lanes
+~~~~~~~~~~~
+
+The same testbench checks ``waterbuck_mcp_l3``. Built with the define ``WATERBUCK_L3``, it
+instantiates that top as ``dut`` and sets its own ``LANES`` to 3. Without the define it checks
+``waterbuck_mcp`` at 2 lanes as before. The runs, their cases and their checks are the same at
+both settings, and so are the case files, because the beats do not depend on the lanes.
+
+The bench derives each command's row slots from the sequencer's rule (Waterbuck-MCP plan,
+Schedule), and with them the slot ``s_r`` that runs output row r. With S slots and L lanes
+a sub-block takes ``2*ceil(16*S/L)`` cycles, and beat b of row r completes in cycle
+``2*floor((16*s_r + 4*(b%4) + 3)/L) + 1`` of its sub-block, the reference 1 cycle of the
+pair that holds its fourth column. At 2 lanes these are ``16*S`` and ``16*s_r + 4*(b%4) + 3``.
+Two checks follow from them:
+
+- The last beats of two sub-blocks are the schedule's cycles apart, wherever the receiver
+  costs nothing and the later sub-block's last input was taken 32 cycles or more before the
+  earlier one's last beat. That beat leaves about 13 cycles after the earlier sub-block's
+  last read, and the input buffers add a few cycles. At 3 lanes the feeder completes the
+  next windows only about 80 cycles ahead, so a longer lead would leave few sub-blocks timed.
+- In every sub-block that is received with ``pred_ready`` high, and high for 16 cycles before
+  its first beat, each beat is first shown on ``pred_data`` a fixed number of cycles after the
+  cycle that completes it. Within a row the beats are then 4 cycles apart at 2 lanes, and 2,
+  2 and 4 cycles apart at 3 lanes, in an order set by how the row lines up with the cycle
+  pairs. Every plain run must check all of its sub-blocks this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2 lanes
+     - 3 lanes
+   * - ``lanes``
+     - 2
+     - 3
+   * - ``cycles_per_subblock``
+     - 368
+     - 246
+   * - ``cycles_per_subblock_vstep2``
+     - 608
+     - 406
+
+The depth of a beat counts from an SRAM read, which the ports do not show. The beat times
+above fix every beat against the others of its sub-block, so all beats have the depth that
+the schedule gives them, up to one constant per sub-block. That constant is held to the
+limit by the RTL's depth assertion on every beat.
+
+After its ``modes10`` phases, the ``stalls`` run plays the ``workload`` case three times
+(48 sub-blocks) with the inputs offered without gaps, and gives each ready pattern 7
+sub-blocks in a row. The receiver sets ``pred_ready`` at each falling edge from what it saw
+in the cycle before, and c is the bench's cycle count. A sub-block is timed between the
+cycles in which its last beat and the one of the sub-block before were first shown, when
+both met the same pattern. The run prints ``FIGURE cycles_per_subblock_ready_NAME`` for each
+pattern, the mean of these times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - ``pred_ready`` in cycle c
+   * - ``high``
+     - 1
+   * - ``after_valid``
+     - ``pred_valid`` and not ``pred_ready`` in cycle c - 1
+   * - ``toggle``
+     - not ``pred_ready`` in cycle c - 1
+   * - ``low_1_of_3``
+     - ``c % 3 >= 1``
+   * - ``low_2_of_4``
+     - ``c % 4 >= 2``
+   * - ``low_3_of_4``
+     - ``c % 4 >= 3``
+   * - ``random``
+     - high in 60% of the cycles, with a 2% chance of a low run of 20 to 149 cycles
+
+At 2 lanes every pattern but ``random`` costs nothing, because each has a ready cycle in
+every 4 and the beats are 4 cycles apart. At 3 lanes the costs are those of the interface
+specification (Prediction output, Beat spacing at 3 lanes), where only ``low_3_of_4`` costs
+(328 in place of 246 cycles). ``random`` has no bound.
+
+A pattern that costs nothing must give every timed sub-block exactly the schedule's
+cycles. A pattern with a cost must not exceed it by more than one cycle on the mean, because
+where the pattern stands against the beats moves a sub-block by a cycle or two. No timed
+sub-block may take fewer cycles than the schedule. Whatever the pattern, every
+beat is compared in order, and a beat that is shown and not taken must stay on the port
+unchanged, so a beat lost or repeated when ``pred_ready`` falls is seen. The patterns of
+period 3 and 4 make ``pred_ready`` fall at every phase of the beat spacing.
+
+The ``vstep2`` run plays the ``vsteps`` case after ``vstep2``, behind a reset of both
+domains. Its compound sub-blocks have vertical steps 1024 and 2048 on the two references in
+either order, and other unequal pairs, some at the 2x horizontal step.
+
+Not checked at the ports: the absolute depth of a beat (left to the RTL assertion), and any
+bound on the cost of the random receiver, which is only held to the schedule as a minimum.
 
 Vectors for integration tests
 -----------------------------

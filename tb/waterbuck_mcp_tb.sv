@@ -38,8 +38,19 @@ module waterbuck_mcp_tb;
   localparam real HCLK_PERIOD        = 2.5;
   localparam int  CORE_RESET_CYCLES  = 16;
   localparam int  FABRIC_RESET_CYCLES = 4;
-  localparam int  PERIOD_CYCLES      = 16;
+  localparam int  SLOT_COLUMNS       = 16;
+
+  // A sub-block is timed against the schedule only when its last input was taken this
+  // many cycles before the last beat of the sub-block before it. That beat leaves about
+  // 13 cycles after the earlier sub-block's last read, and the input buffers add a few,
+  // so 32 cycles cover both. At 3 lanes the feeder completes the next windows only about
+  // 80 cycles before that beat.
+  localparam int  INPUT_LEAD         = 32;
+`ifdef WATERBUCK_L3
+  localparam int  LANES              = 3;
+`else
   localparam int  LANES              = 2;
+`endif
 
   // RECEIVER MODES
   localparam int READY_HIGH        = 0;
@@ -48,6 +59,7 @@ module waterbuck_mcp_tb;
   localparam int READY_TOGGLE      = 3;
   localparam int READY_LOW         = 4;
   localparam int READY_AFTER_INPUT = 5;
+  localparam int READY_LOW_K_OF_M  = 6;
 
   // DUT PORTS
   logic         clk = 1'b0;
@@ -89,7 +101,11 @@ module waterbuck_mcp_tb;
 
   assign hready = hreadyout & !hready_hold;
 
+`ifdef WATERBUCK_L3
+  waterbuck_mcp_l3 dut (
+`else
   waterbuck_mcp dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .ref_valid  (ref_valid),
@@ -157,6 +173,7 @@ module waterbuck_mcp_tb;
   bit           reads_ref1  [0:MAX_COMMANDS-1];
   bit           is_wedge    [0:MAX_COMMANDS-1];
   int           periods     [0:MAX_COMMANDS-1];
+  int           row_slot    [0:MAX_COMMANDS-1][16];   // slot that runs each output row
   int           mask_owner  [0:MAX_COMMANDS-1];
 
   // TRAFFIC CONTROL
@@ -170,8 +187,12 @@ module waterbuck_mcp_tb;
   int           ready_mode = READY_HIGH;
   int           ready_percent = 100;
   int           ready_low_left = 0;
+  int           ready_low_count = 1;
+  int           ready_low_period = 3;
   int           stall_left = 0;
   bit           stall_phases = 1'b0;
+  bit           pattern_sweep = 1'b0;
+  int           sweep_base = 0;
   bit           mask_pause_sweep = 1'b0;
   bit           mask_long_pause [0:MAX_COMMANDS-1];
   bit           core_depth10 = 1'b0;
@@ -185,6 +206,10 @@ module waterbuck_mcp_tb;
   bit           check_on = 1'b0;
   bit           expect_zero = 1'b0;
   int           expect_index = 0;
+  bit           head_shown = 1'b0;
+  longint       beat_shown [0:MAX_BEATS-1];
+  longint       ready_low_cycle = 0;
+  int           beat_time_checks = 0;
   int           expect_end = 0;
   longint       last_beat_cycle [0:MAX_COMMANDS-1];
   real          last_beat_time  [0:MAX_COMMANDS-1];
@@ -213,8 +238,8 @@ module waterbuck_mcp_tb;
   endtask
 
   task automatic finish_run();
-    $display("%s: %0d beats, %0d west words, %0d commands, %0d mask words, %0d cycles",
-             test_name, beats_total, ref_accepts, cmd_accepts, mask_accepts, cycle);
+    $display("%s: %0d beats, %0d west words, %0d commands, %0d mask words, %0d cycles, %0d sub-blocks with every beat timed",
+             test_name, beats_total, ref_accepts, cmd_accepts, mask_accepts, cycle, beat_time_checks);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -367,7 +392,35 @@ module waterbuck_mcp_tb;
 
   // BEAT CHECKER
 
+  // A sub-block whose beats all met a ready receiver, with no low ready shortly before
+  // its first beat to leave a backlog, shows every beat a fixed number of cycles after
+  // the cycle that completes it. The beats of a row are then 4 cycles apart at 2 lanes,
+  // and 2, 2 and 4 cycles apart in some order at 3 lanes.
+  task automatic check_beat_times(input int k);
+    longint offset;
+    longint first_offset;
+    if (expect_zero || ready_low_cycle + 16 >= beat_shown[64 * k])
+      return;
+    first_offset = beat_shown[64 * k] - longint'(beat_cycle(k, 0));
+    for (int beat = 1; beat < 64; beat++) begin
+      offset = beat_shown[64 * k + beat] - longint'(beat_cycle(k, beat));
+      if (offset != first_offset) begin
+        report_error($sformatf("sub-block %0d beat %0d was shown %0d cycles after beat 0, the schedule gives %0d (row slot %0d, beat 0 in row slot %0d)",
+                               k, beat, beat_shown[64 * k + beat] - beat_shown[64 * k],
+                               beat_cycle(k, beat) - beat_cycle(k, 0), row_slot[k][beat / 4], row_slot[k][0]));
+        return;
+      end
+    end
+    beat_time_checks++;
+  endtask
+
   always @(clk_sample) begin
+    if (pred_ready !== 1'b1)
+      ready_low_cycle = cycle;
+    if (check_on && pred_valid === 1'b1 && !head_shown && expect_index < expect_end) begin
+      beat_shown[expect_index] = cycle;
+      head_shown = 1'b1;
+    end
     if (pred_valid === 1'b1 && pred_ready === 1'b1) begin
       logic [40:0] expected;
       logic [40:0] seen;
@@ -391,8 +444,10 @@ module waterbuck_mcp_tb;
             last_beat_cycle[expect_index / 64] = cycle;
             last_beat_time[expect_index / 64] = $realtime;
             last_beat_mode[expect_index / 64] = ready_mode;
+            check_beat_times(expect_index / 64);
           end
           expect_index++;
+          head_shown = 1'b0;
         end
       end
     end
@@ -588,6 +643,8 @@ module waterbuck_mcp_tb;
         pred_ready <= valid_before && !ready_before;
       READY_TOGGLE:
         pred_ready <= !ready_before;
+      READY_LOW_K_OF_M:
+        pred_ready <= int'(cycle % longint'(ready_low_period)) >= ready_low_count;
       READY_AFTER_INPUT: begin
         if (accepted)
           stall_left = 4 + random_below(12);
@@ -640,6 +697,67 @@ module waterbuck_mcp_tb;
       endcase
     end
   end
+
+  // READY PATTERNS
+
+  localparam int PATTERNS = 7;
+  localparam int PATTERN_SUBBLOCKS = 7;
+  localparam int PATTERN_PASSES = 3;
+
+  function automatic string pattern_name(input int pattern);
+    case (pattern)
+      0: return "high";
+      1: return "after_valid";
+      2: return "toggle";
+      3: return "low_1_of_3";
+      4: return "low_2_of_4";
+      5: return "low_3_of_4";
+      default: return "random";
+    endcase
+  endfunction
+
+  task automatic set_ready_pattern(input int pattern);
+    case (pattern)
+      0: ready_mode = READY_HIGH;
+      1: ready_mode = READY_AFTER_VALID;
+      2: ready_mode = READY_TOGGLE;
+      3: begin
+        ready_mode = READY_LOW_K_OF_M;
+        ready_low_count = 1;
+        ready_low_period = 3;
+      end
+      4: begin
+        ready_mode = READY_LOW_K_OF_M;
+        ready_low_count = 2;
+        ready_low_period = 4;
+      end
+      5: begin
+        ready_mode = READY_LOW_K_OF_M;
+        ready_low_count = 3;
+        ready_low_period = 4;
+      end
+      default: begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+      end
+    endcase
+  endtask
+
+  // Cycles that a ready pattern adds to a unit-step sub-block on average, or -1 where
+  // the specification gives no bound. Beats never come closer than 2 cycles, so only a
+  // receiver that is low for 3 cycles in a row can fill the output buffer.
+  function automatic int pattern_cost(input int pattern);
+    case (pattern)
+      0, 1, 2, 3, 4: return 0;
+      5: return LANES == 3 ? 82 : 0;
+      default: return -1;
+    endcase
+  endfunction
+
+  // In the sweep, the pattern follows the sub-block being received.
+  always @(clk_sample)
+    if (pattern_sweep)
+      set_ready_pattern((sweep_base + expect_index / 64) / PATTERN_SUBBLOCKS);
 
   // WATCHDOGS
 
@@ -828,8 +946,9 @@ module waterbuck_mcp_tb;
     return step;
   endfunction
 
-  // Periods of one sub-block by the sequencer's rule.
-  function automatic int count_periods(input logic [127:0] command);
+  // Row slots of one sub-block by the sequencer's rule, and the slot that runs each
+  // output row.
+  function automatic int count_periods(input logic [127:0] command, output int output_slot [16]);
     int  step_y [2];
     int  frac_y [2];
     int  rows [2];
@@ -868,11 +987,27 @@ module waterbuck_mcp_tb;
       for (int x = 0; x < 2; x++)
         if (horizontal[x])
           next_row[x]++;
-      if (vertical)
+      if (vertical) begin
+        output_slot[output_row] = count;
         output_row++;
+      end
       count++;
     end
     return count;
+  endfunction
+
+  // The lanes take the 16 columns of each slot LANES at a time, in cycle pairs that
+  // serve reference 0 and then reference 1, and a pair never mixes two sub-blocks.
+  function automatic int subblock_cycles(input int slots);
+    return 2 * ((SLOT_COLUMNS * slots + LANES - 1) / LANES);
+  endfunction
+
+  // Cycle of its sub-block in which a beat completes: the reference 1 cycle of the pair
+  // that holds the beat's fourth column.
+  function automatic int beat_cycle(input int k, input int beat);
+    int position;
+    position = SLOT_COLUMNS * row_slot[k][beat / 4] + 4 * (beat % 4) + 3;
+    return 2 * (position / LANES) + 1;
   endfunction
 
   function automatic bit file_exists(input string path);
@@ -935,7 +1070,7 @@ module waterbuck_mcp_tb;
       mode = cmd_mem[k][114:112];
       reads_ref1[k] = mode_reads_ref1(mode);
       is_wedge[k] = mode == 3'd3;
-      periods[k] = count_periods(cmd_mem[k]);
+      periods[k] = count_periods(cmd_mem[k], row_slot[k]);
       word_first[k] = word;
       mask_first[k] = 64 * masks;
       if (is_wedge[k]) begin
@@ -1141,6 +1276,7 @@ module waterbuck_mcp_tb;
     mask_done = 1'b0;
     expect_zero = 1'b0;
     expect_index = 64 * first;
+    head_shown = 1'b0;
     expect_end = 64 * (last < num_started ? last : num_started);
     last_progress_cycle = cycle;
     check_on = 1'b1;
@@ -1210,27 +1346,29 @@ module waterbuck_mcp_tb;
       free_flow = last_beat_mode[k] != READY_RANDOM && last_beat_mode[k] != READY_LOW &&
                   last_beat_mode[k] != READY_AFTER_INPUT && last_beat_mode[k] == last_beat_mode[k - 1];
       if (free_flow && last_beat_cycle[k - 1] > 0 && last_beat_cycle[k] > 0 &&
-          input_cycle[k] > 0 && input_cycle[k] + 128 < last_beat_cycle[k - 1]) begin
+          input_cycle[k] > 0 && input_cycle[k] + INPUT_LEAD < last_beat_cycle[k - 1]) begin
         measured = last_beat_cycle[k] - last_beat_cycle[k - 1];
         checked++;
-        if (measured != PERIOD_CYCLES * periods[k])
-          report_error($sformatf("sub-block %0d took %0d cycles after the one before, the schedule gives %0d periods (%0d cycles)",
-                                 k, measured, periods[k], PERIOD_CYCLES * periods[k]));
+        if (measured != subblock_cycles(periods[k]))
+          report_error($sformatf("sub-block %0d took %0d cycles after the one before, the schedule gives %0d slots (%0d cycles)",
+                                 k, measured, periods[k], subblock_cycles(periods[k])));
       end
     end
   endtask
 
   // RUNS
 
-  task automatic run_plain_case(input string name, input bit poll);
+  task automatic run_plain_case(input string name, input bit poll, input bit cycles_figure);
     bit position_valid;
     logic [31:0] position;
     int checked;
     longint start_cycle;
     longint end_cycle;
+    int timed_before;
     load_case(name);
     bring_up(1'b1, depth_mem[0][0]);
     start_cycle = cycle;
+    timed_before = beat_time_checks;
     if (poll) begin
       count_watch = 1'b1;
       count_poll_stop = 1'b0;
@@ -1250,9 +1388,14 @@ module waterbuck_mcp_tb;
       end_cycle = cycle;
     end
     $display("%s: %0d sub-blocks received in %0d cycles", name, num_started, end_cycle - start_cycle);
-    $display("FIGURE cycles %0d", end_cycle - start_cycle);
+    if (cycles_figure)
+      $display("FIGURE cycles %0d", end_cycle - start_cycle);
     check_throughput(0, num_commands, checked);
     $display("%s: %0d sub-block times checked against the schedule", name, checked);
+    $display("%s: %0d sub-blocks showed every beat at its scheduled cycle", name, beat_time_checks - timed_before);
+    if (beat_time_checks - timed_before != num_started)
+      report_error($sformatf("%s: the beat times of %0d sub-blocks were checked, expected all %0d with ready held high",
+                             name, beat_time_checks - timed_before, num_started));
     expected_position(0, position_valid, position);
     check_case_end(num_started, case_error, position_valid, position);
   endtask
@@ -1264,7 +1407,7 @@ module waterbuck_mcp_tb;
     total = last_beat_cycle[last - 1] - last_beat_cycle[first - 1];
     expected = 0;
     for (int k = first; k < last; k++)
-      expected += PERIOD_CYCLES * periods[k];
+      expected += subblock_cycles(periods[k]);
     average = real'(total) / real'(last - first);
     $display("%s: sub-blocks %0d to %0d took %0d cycles, the schedule gives %0d", test_name,
              first, last - 1, total, expected);
@@ -1276,7 +1419,7 @@ module waterbuck_mcp_tb;
   task automatic run_workload();
     int first;
     int last;
-    run_plain_case("workload", 1'b0);
+    run_plain_case("workload", 1'b0, 1'b1);
     first = num_commands / 4;
     last = num_commands - num_commands / 4;
     if (first < 1)
@@ -1288,12 +1431,86 @@ module waterbuck_mcp_tb;
   task automatic run_vstep2();
     int first;
     int last;
-    run_plain_case("vstep2", 1'b0);
+    run_plain_case("vstep2", 1'b0, 1'b1);
     first = num_commands / 4;
     last = num_commands - num_commands / 4;
     if (first < 1)
       first = 1;
     print_subblock_figure("cycles_per_subblock_vstep2", first, last);
+
+    // compound sub-blocks at unequal vertical steps, after a reset of both domains
+    run_plain_case("vsteps", 1'b0, 1'b0);
+  endtask
+
+  // The workload case is played several times over, and each ready pattern takes a run
+  // of consecutive sub-blocks. A sub-block is timed when the one before it met the same
+  // pattern and its own inputs were in well before. Its time runs between the cycles in
+  // which the two last beats were first shown, since the cycle that takes a beat also
+  // depends on where the pattern stands.
+  task automatic ready_pattern_sweep();
+    longint measured [PATTERNS];
+    longint scheduled [PATTERNS];
+    int     timed [PATTERNS];
+    int     ref1_windows;
+    load_case("workload");
+    ref1_windows = 0;
+    for (int k = 0; k < num_commands; k++)
+      if (reads_ref1[k])
+        ref1_windows++;
+    if (num_commands % 2 != 0 || ref1_windows % 2 != 0 || num_tail != 0)
+      report_error("stalls: the workload case does not leave both references at half 0, so it cannot be played again");
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      measured[pattern] = 0;
+      scheduled[pattern] = 0;
+      timed[pattern] = 0;
+    end
+    bring_up(1'b1, depth_mem[0][0]);
+    pattern_sweep = 1'b1;
+    for (int pass = 0; pass < PATTERN_PASSES; pass++) begin
+      sweep_base = pass * num_commands;
+      run_session(0, num_commands);
+      for (int k = 1; k < num_commands; k++) begin
+        int pattern;
+        longint taken;
+        int expected;
+        pattern = (sweep_base + k) / PATTERN_SUBBLOCKS;
+        if (pattern >= PATTERNS || (sweep_base + k - 1) / PATTERN_SUBBLOCKS != pattern ||
+            input_cycle[k] == 0 || input_cycle[k] + INPUT_LEAD >= last_beat_cycle[k - 1])
+          continue;
+        taken = beat_shown[64 * k + 63] - beat_shown[64 * k - 1];
+        expected = subblock_cycles(periods[k]);
+        measured[pattern] += taken;
+        scheduled[pattern] += expected;
+        timed[pattern]++;
+        if (taken < expected)
+          report_error($sformatf("stalls: sub-block %0d with ready %s took %0d cycles, fewer than the schedule's %0d",
+                                 k, pattern_name(pattern), taken, expected));
+        if (pattern_cost(pattern) == 0 && taken != expected)
+          report_error($sformatf("stalls: sub-block %0d with ready %s took %0d cycles, the schedule gives %0d and the pattern costs nothing",
+                                 k, pattern_name(pattern), taken, expected));
+      end
+    end
+    pattern_sweep = 1'b0;
+    ready_mode = READY_HIGH;
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      if (timed[pattern] == 0) begin
+        report_error($sformatf("stalls: no sub-block was timed with ready %s", pattern_name(pattern)));
+        continue;
+      end
+      $display("stalls: ready %s, %0d sub-blocks took %0d cycles, the schedule gives %0d", pattern_name(pattern),
+               timed[pattern], measured[pattern], scheduled[pattern]);
+
+      // Where the pattern stands against the beats moves a sub-block by a cycle or two,
+      // so its cost is held to the average, with one cycle allowed.
+      if (pattern_cost(pattern) > 0 &&
+          measured[pattern] > scheduled[pattern] + timed[pattern] * (pattern_cost(pattern) + 1))
+        report_error($sformatf("stalls: ready %s cost %0.1f cycles per sub-block, more than the %0d that the specification gives",
+                               pattern_name(pattern), real'(measured[pattern] - scheduled[pattern]) / real'(timed[pattern]),
+                               pattern_cost(pattern)));
+      $display("FIGURE cycles_per_subblock_ready_%s %0.1f", pattern_name(pattern),
+               real'(measured[pattern]) / real'(timed[pattern]));
+    end
+    check_case_end(PATTERN_PASSES * num_started, case_error, 1'b0, 32'h0);
   endtask
 
   task automatic run_stalls();
@@ -1309,6 +1526,7 @@ module waterbuck_mcp_tb;
     if (checked == 0)
       report_error("stalls: no sub-block time could be checked with a slow receiver");
     check_case_end(num_started, case_error, 1'b0, 32'h0);
+    ready_pattern_sweep();
   endtask
 
   task automatic run_masks();
@@ -1330,7 +1548,7 @@ module waterbuck_mcp_tb;
   endtask
 
   task automatic run_limits();
-    run_plain_case("limits", 1'b0);
+    run_plain_case("limits", 1'b0, 1'b1);
 
     // a fabric reset leaves the core's error bits as they are
     begin
@@ -1460,6 +1678,7 @@ module waterbuck_mcp_tb;
   task automatic expect_zero_subblocks(input int count);
     expect_zero = 1'b1;
     expect_index = 0;
+    head_shown = 1'b0;
     expect_end = 64 * count;
     last_progress_cycle = cycle;
     check_on = 1'b1;
@@ -2125,10 +2344,10 @@ module waterbuck_mcp_tb;
     case (test_name)
       "workload": run_workload();
       "vstep2":   run_vstep2();
-      "modes8":   run_plain_case("modes8", 1'b0);
-      "modes10":  run_plain_case("modes10", 1'b1);
-      "block64":  run_plain_case("block64", 1'b0);
-      "chroma":   run_plain_case("chroma", 1'b0);
+      "modes8":   run_plain_case("modes8", 1'b0, 1'b1);
+      "modes10":  run_plain_case("modes10", 1'b1, 1'b1);
+      "block64":  run_plain_case("block64", 1'b0, 1'b1);
+      "chroma":   run_plain_case("chroma", 1'b0, 1'b1);
       "stalls":   run_stalls();
       "masks":    run_masks();
       "limits":   run_limits();
