@@ -191,3 +191,19 @@ VIEWS_CHECK = python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_TOP) --
 .PHONY: views-check
 views-check: views
 	$(VIEWS_CHECK)
+
+# UNIT SYNTHESIS
+# One datapath unit alone against the core clock, with the unit constraints, in a folder of
+# its own under BUILD. The unit's parameters keep their defaults.
+UNIT ?= hfilter_stream_lane
+UNIT_BUILD = $(BUILD)/unit/$(UNIT)
+
+.PHONY: unit-synth
+unit-synth:
+	@mkdir -p $(UNIT_BUILD)/logs
+	BUILD=$(abspath $(UNIT_BUILD)) DESIGN_TOP=$(UNIT) RTL_FILES="$(RTL_FILES)" SDC_FUNC=constraints/unit.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_VTS="$(SYNTH_VTS)" \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(UNIT_BUILD)/logs/synth.log
+	@test -s $(UNIT_BUILD)/synth.v
+	@if grep -h 'SDC-0' $(UNIT_BUILD)/logs/synth.log; then echo "unit constraints not applied"; exit 1; fi
+	@cat $(UNIT_BUILD)/reports/synth_summary.txt
