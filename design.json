@@ -27,6 +27,11 @@
     "rtl/mask_buffer.sv",
     "rtl/chroma_mask.sv",
     "rtl/blend.sv",
+    "rtl/hfilter_stream_lane.sv",
+    "rtl/vwindow_stream.sv",
+    "rtl/mask_stream.sv",
+    "rtl/chroma_mask_stream.sv",
+    "rtl/beat_pack.sv",
     "rtl/pred_out.sv",
     "rtl/waterbuck_mcp.sv"
   ],

@@ -18,6 +18,7 @@ module mask_buffer (
   input  logic            capture_macro,
   input  logic            upper,         // B1, columns 2 and 3 of the word
   output logic [1:0][6:0] weights,
+  output logic [3:0][6:0] word,          // the whole captured word, for the column stream
 
   // SLOTS
   output logic [7:0]      full,          // complete and not yet read to its end
@@ -131,5 +132,6 @@ module mask_buffer (
   end
 
   assign weights = upper ? word_q[3:2] : word_q[1:0];
+  assign word = word_q;
 
 endmodule

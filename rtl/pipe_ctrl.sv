@@ -47,6 +47,7 @@ module pipe_ctrl
 
   // TOKENS AND GATES
   output token_t [STAGES-1:0] stage,
+  output lane_work_t [STAGES-1:0][LANES-1:0] lanes,   // three-lane stream only
   output logic [GATES-1:0]    gate_enable,
   output logic                busy,
 
@@ -111,7 +112,9 @@ module pipe_ctrl
   logic            run_v;
   plan_t           continued;
 
-  assign decide = !plan_valid_q || slot_q == 4'd15;
+  logic            decide_stream;
+
+  assign decide = (LANES == 3) ? decide_stream : (!plan_valid_q || slot_q == 4'd15);
   assign reads = {current_q.compound, 1'b1};
 
   for (genvar x = 0; x < 2; x++) begin : g_decide
@@ -298,10 +301,16 @@ module pipe_ctrl
   end
 
   // Word 2r+g of the half holds window row r of column group g
-  assign rd_valid = issued.h && run;
-  assign rd_ref = slot_ref;
-  assign rd_addr = {current_q.half[slot_ref], plan_q.h_row[slot_ref], slot_q[3]};
-  assign port_busy = issued.h ? (slot_ref ? 2'b10 : 2'b01) : 2'b00;
+  token_t     entering;
+  token_t     stream_entering;
+  logic       stream_ref;
+  logic [7:0] stream_addr;
+
+  assign entering = (LANES == 3) ? stream_entering : issued;
+  assign rd_valid = entering.h && run;
+  assign rd_ref = (LANES == 3) ? stream_ref : slot_ref;
+  assign rd_addr = (LANES == 3) ? stream_addr : {current_q.half[slot_ref], plan_q.h_row[slot_ref], slot_q[3]};
+  assign port_busy = entering.h ? (rd_ref ? 2'b10 : 2'b01) : 2'b00;
 
   // STAGE TOKENS
   token_t [STAGES-1:0] token_q;
@@ -313,8 +322,8 @@ module pipe_ctrl
         token_q[i].h <= 1'b0;
         token_q[i].v <= 1'b0;
         token_q[i].b <= 1'b0;
-      end else if (run && ((i == 0) ? (issued.pv || token_q[0].pv) : (token_q[i-1].pv || token_q[i].pv))) begin
-        token_q[i] <= (i == 0) ? issued : token_q[i-1];
+      end else if (run && ((i == 0) ? (entering.pv || token_q[0].pv) : (token_q[i-1].pv || token_q[i].pv))) begin
+        token_q[i] <= (i == 0) ? entering : token_q[i-1];
       end
     end
   end
@@ -328,6 +337,8 @@ module pipe_ctrl
   logic r0_op_q;                     // operation held in the reference pin registers
   logic mask_read;
   logic mask_capture;
+  logic mask_read_stream;
+  logic mask_capture_stream;
   logic chroma_read;
   logic [GATES-1:0] unit_busy;
 
@@ -339,11 +350,11 @@ module pipe_ctrl
     end
   end
 
-  assign mask_read = token_q[V1].b && token_q[V1].mode == MODE_WEDGE && !token_q[V1].slot[1];
-  assign mask_capture = token_q[V3].b && token_q[V3].mode == MODE_WEDGE && !token_q[V3].slot[1];
+  assign mask_read = (LANES == 3) ? mask_read_stream : token_q[V1].b && token_q[V1].mode == MODE_WEDGE && !token_q[V1].slot[1];
+  assign mask_capture = (LANES == 3) ? mask_capture_stream : token_q[V3].b && token_q[V3].mode == MODE_WEDGE && !token_q[V3].slot[1];
   assign chroma_read = token_q[V3].b && token_q[V3].mode == MODE_DIFFERENCE && token_q[V3].chroma;
 
-  assign unit_busy[GATE_REF] = issued.h || wr_pending || r0_op_q || token_q[R1].h;
+  assign unit_busy[GATE_REF] = entering.h || wr_pending || r0_op_q || token_q[R1].h;
   assign unit_busy[GATE_HLANE] = row_start || row_advance || token_q[R1].h || token_q[H1].h || token_q[H2].h;
   assign unit_busy[GATE_WINDOW] = token_q[H3].h || token_q[V1].v;
   assign unit_busy[GATE_VLANE] = token_q[V1].v || token_q[V2].v || token_q[V3].v;
@@ -389,9 +400,12 @@ module pipe_ctrl
 
   assign stamp_now = stamp_q;
 
+  logic [1:0][4:0] stream_stamp;
+  logic [1:0]      stream_fresh;
+
   for (genvar part = 0; part < 2; part++) begin : g_beat
-    assign beat_stamp[part] = pair_stamp_q[{token_q[O2].slot[3:2], 1'(part)}];
-    assign beat_fresh[part] = pair_fresh_q[{token_q[O2].slot[3:2], 1'(part)}];
+    assign beat_stamp[part] = (LANES == 3) ? stream_stamp[part] : pair_stamp_q[{token_q[O2].slot[3:2], 1'(part)}];
+    assign beat_fresh[part] = (LANES == 3) ? stream_fresh[part] : pair_fresh_q[{token_q[O2].slot[3:2], 1'(part)}];
   end
 
   // ASSERTIONS
@@ -408,5 +422,217 @@ module pipe_ctrl
 
   // Every period does some work, so a running sub-block never idles a period
   assert property (@(posedge clk) reset_seen_q && !rst && decide && active_q |-> (|new_row) || run_v);
+
+  // THREE-LANE STREAM
+  // The row slots are those of the period sequencer, decided one slot ahead into plan_q.
+  // Lane k takes position 3n+k of cycle pair n, reference 0 in the even cycle, so a pair
+  // can run from one slot into the next. It never runs into the next sub-block, which is
+  // decided only when the last pair of the one before leaves its last slot.
+  if (LANES == 3) begin : g_stream
+    logic       pending_q;                 // plan_q holds the next slot
+    plan_t      slot_plan_q;               // slot of lane 0's column
+    logic [3:0] column_q;                  // lane 0's column
+    logic       odd_q;                     // reference 1 cycle of the pair
+    logic       leave;
+
+    assign leave = plan_valid_q && odd_q && column_q >= 4'd13;
+    assign decide_stream = !pending_q && (!plan_valid_q || active_q || leave);
+
+    // SLOT QUEUE
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending_q <= 1'b0;
+        column_q <= '0;
+        odd_q <= 1'b0;
+      end else if (run) begin
+        if (leave) begin
+          pending_q <= 1'b0;
+        end else if (decide_stream && plan_valid_q) begin
+          pending_q <= 1'b1;
+        end
+        odd_q <= plan_valid_q && !odd_q;
+        if (!plan_valid_q || (leave && slot_plan_q.last)) begin
+          column_q <= '0;
+        end else if (odd_q) begin
+          column_q <= column_q + 4'd3;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (run) begin
+        if (decide_stream && (!plan_valid_q || leave)) begin
+          slot_plan_q <= active_q ? continued : started;
+        end else if (leave) begin
+          slot_plan_q <= plan_q;
+        end
+      end
+    end
+
+    // LANES OF THE CYCLE
+    // The port reads the word that holds the cycle's last filtered column. A lane in the
+    // other word takes the second segment register, which holds the word of the previous
+    // cycle that served this reference.
+    lane_work_t [LANES-1:0] issued_lanes;
+    logic [LANES-1:0][6:0]  word;
+    logic [1:0]             last_lane;
+
+    always_comb begin
+      last_lane = 2'd0;
+      for (int k = 0; k < LANES; k++) begin
+        logic  next_slot;
+        logic  live;
+        plan_t plan;
+
+        next_slot = 5'(column_q) + 5'(k) >= 5'd16;
+        plan = next_slot ? plan_q : slot_plan_q;
+        live = plan_valid_q && !(next_slot && slot_plan_q.last);
+        issued_lanes[k].h = live && plan.run_h[odd_q];
+        issued_lanes[k].v = live && plan.run_v && reads[odd_q];
+        issued_lanes[k].b = live && plan.run_v && odd_q;
+        issued_lanes[k].take_previous = 1'b0;
+        issued_lanes[k].column = column_q + 4'(k);
+        issued_lanes[k].write_slot = plan.h_row[odd_q][2:0];
+        issued_lanes[k].base = plan.base[odd_q];
+        issued_lanes[k].vphase = plan.vphase[odd_q];
+        issued_lanes[k].row = plan.v_row;
+        word[k] = {plan.h_row[odd_q], issued_lanes[k].column[3]};
+        if (issued_lanes[k].h) begin
+          last_lane = 2'(k);
+        end
+      end
+      for (int k = 0; k < LANES; k++) begin
+        issued_lanes[k].take_previous = issued_lanes[k].h && issued_lanes[k].column[3] != issued_lanes[last_lane].column[3];
+      end
+    end
+
+    always_comb begin
+      stream_entering = issued;
+      stream_entering.pv = plan_valid_q;
+      stream_entering.h = 1'b0;
+      stream_entering.v = 1'b0;
+      stream_entering.b = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        stream_entering.h = stream_entering.h || issued_lanes[k].h;
+        stream_entering.v = stream_entering.v || issued_lanes[k].v;
+        stream_entering.b = stream_entering.b || issued_lanes[k].b;
+      end
+      stream_entering.slot = {3'd0, odd_q};
+      stream_entering.write_slot = '0;
+      stream_entering.base = '0;
+      stream_entering.vphase = '0;
+      stream_entering.row = '0;
+    end
+
+    assign stream_ref = odd_q;
+    assign stream_addr = {current_q.half[odd_q], word[last_lane]};
+
+    // LANE TOKENS
+    // They move with the stage tokens, whose valid bits they share.
+    lane_work_t [STAGES-1:0][LANES-1:0] lanes_q;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < STAGES; i++) begin
+        if (rst) begin
+          for (int k = 0; k < LANES; k++) begin
+            lanes_q[i][k].h <= 1'b0;
+            lanes_q[i][k].v <= 1'b0;
+            lanes_q[i][k].b <= 1'b0;
+          end
+        end else if (run && ((i == 0) ? (entering.pv || token_q[0].pv) : (token_q[i-1].pv || token_q[i].pv))) begin
+          lanes_q[i] <= (i == 0) ? issued_lanes : lanes_q[i-1];
+        end
+      end
+    end
+
+    assign lanes = lanes_q;
+
+    // MASK WORDS
+    // A pair reads a new mask word when one of its blended columns starts a word. Its
+    // earlier lanes then take the word read before.
+    logic [LANES-1:0] v1_word_start;
+    logic [LANES-1:0] v3_word_start;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_mask
+      assign v1_word_start[k] = lanes_q[V1][k].b && lanes_q[V1][k].column[1:0] == 2'd0;
+      assign v3_word_start[k] = lanes_q[V3][k].b && lanes_q[V3][k].column[1:0] == 2'd0;
+    end
+
+    assign mask_read_stream = token_q[V1].mode == MODE_WEDGE && |v1_word_start;
+    assign mask_capture_stream = token_q[V3].mode == MODE_WEDGE && |v3_word_start;
+
+    // LATENCY CHECK
+    // A beat spans two cycle pairs. For each, the earliest read that feeds its columns
+    // there is kept: the pair's reference 0 read, or the read of the cycle pair before
+    // where a lane takes the second segment register. The pair's reference 1 token is in
+    // R0 and its reference 0 token in R1 when they are recorded. Lower lanes come last in
+    // the loop, so the first column of the beat in the pair sets the entry.
+    logic [15:0][4:0] stream_stamp_q;      // {row[0], beat, part}
+    logic [15:0]      stream_fresh_q;
+    logic [2:0]       done_beat;           // {row[0], beat} completed in the O2 pair
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stream_fresh_q <= '0;
+      end else if (run && token_q[R0].pv && token_q[R0].slot[0]) begin
+        for (int k = LANES - 1; k >= 0; k--) begin
+          logic       early_h;
+          logic       early_previous;
+          logic       late_h;
+          logic       late_previous;
+          logic [3:0] late_column;
+          logic [3:0] entry;
+          logic [4:0] age;
+
+          early_h = lanes_q[R1][k].h;
+          early_previous = lanes_q[R1][k].take_previous;
+          late_h = lanes_q[R0][k].h;
+          late_previous = lanes_q[R0][k].take_previous;
+          late_column = lanes_q[R0][k].column;
+          entry = {lanes_q[R0][k].row[0], late_column[3:2], 2'(k) < late_column[1:0]};
+          if (early_h && early_previous) begin
+            age = 5'd3;
+          end else if (late_h && late_previous) begin
+            age = 5'd2;
+          end else if (early_h) begin
+            age = 5'd1;
+          end else begin
+            age = 5'd0;
+          end
+          if (lanes_q[R0][k].b) begin
+            stream_stamp_q[entry] <= stamp_q - age;
+            stream_fresh_q[entry] <= early_h || late_h;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      done_beat = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (lanes_q[O2][k].b && lanes_q[O2][k].column[1:0] == 2'd3) begin
+          done_beat = {lanes_q[O2][k].row[0], lanes_q[O2][k].column[3:2]};
+        end
+      end
+    end
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      assign stream_stamp[part] = stream_stamp_q[{done_beat, 1'(part)}];
+      assign stream_fresh[part] = stream_fresh_q[{done_beat, 1'(part)}];
+    end
+
+    // A pair that runs into the next slot finds it decided
+    assert property (@(posedge clk) reset_seen_q && !rst && plan_valid_q && column_q >= 4'd14 && !slot_plan_q.last |-> pending_q);
+  end else begin : g_pair
+    assign decide_stream = 1'b0;
+    assign stream_entering = issued;
+    assign stream_ref = 1'b0;
+    assign stream_addr = '0;
+    assign mask_read_stream = 1'b0;
+    assign mask_capture_stream = 1'b0;
+    assign stream_stamp = '0;
+    assign stream_fresh = '0;
+    assign lanes = '0;
+  end
 
 endmodule

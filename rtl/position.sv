@@ -22,6 +22,8 @@ module position #(
   input  logic                  r1_valid,
   input  logic                  r1_ref,
   input  logic [2:0]            r1_pair,      // {g, m}
+  input  logic [LANES-1:0]      r1_lane_valid, // three-lane stream only
+  input  logic [LANES-1:0][3:0] r1_column,
   output logic [LANES-1:0][4:0] offset,       // valid in H1
   output logic [LANES-1:0][3:0] phase
 );
@@ -63,14 +65,30 @@ module position #(
     logic [14:0]      current;
     logic [4:0]       offset_q;
     logic [3:0]       phase_q;
+    logic             load;
+    logic             into_group;
+    logic [14:0]      restart;
 
-    assign current = group_start ? lane_start[r1_ref][k] : column_q[r1_ref];
+    // In the three-lane stream a lane's column advances by 3 and wraps into the next
+    // slot, where it restarts at frac_x + c*step_x for its column c below 3.
+    always_comb begin
+      restart = lane_start[r1_ref][0];
+      for (int j = 1; j < LANES; j++) begin
+        if (r1_column[k] == 4'(j)) begin
+          restart = lane_start[r1_ref][j];
+        end
+      end
+    end
+
+    assign load = (LANES == 3) ? r1_lane_valid[k] : r1_valid;
+    assign into_group = (LANES == 3) ? (r1_column[k] >= 4'd5 && r1_column[k] <= 4'd7) : group_end;
+    assign current = (LANES == 3) ? ((r1_column[k] < 4'(LANES)) ? restart : column_q[r1_ref]) : (group_start ? lane_start[r1_ref][k] : column_q[r1_ref]);
 
     always_ff @(posedge clk) begin
-      if (r1_valid) begin
+      if (load) begin
         offset_q <= current[14:10];
         phase_q <= current[9:6];
-        if (group_end) begin
+        if (into_group) begin
           column_q[r1_ref] <= current + 15'(group_step[r1_ref]);
         end else begin
           column_q[r1_ref] <= current + 15'(lane_step[r1_ref]);

@@ -1,5 +1,7 @@
 // East output stage: beat packing, the two-entry output buffer and the stall flop.
-module pred_out (
+module pred_out #(
+  parameter int LANES = 2
+) (
   input  logic            clk,
   input  logic            gclk,            // output root gate
   input  logic            rst,
@@ -9,6 +11,12 @@ module pred_out (
   input  logic            o1_upper,        // second pair of the beat
   input  logic            o1_last,         // last pair of the sub-block
   input  logic [1:0][9:0] samples,
+
+  // O1, FROM THE BLEND OF THE COLUMN STREAM
+  input  logic [2:0]      stream_valid,
+  input  logic [2:0][3:0] stream_column,
+  input  logic [2:0][3:0] stream_row,
+  input  logic [2:0][9:0] stream_samples,
 
   // O2
   input  logic            o2_beat,
@@ -48,6 +56,32 @@ module pred_out (
     end
   end
 
+  // At three lanes the stream's own packing gives the beat
+  logic [39:0] stream_beat;
+  logic        stream_last;
+  logic [39:0] beat;
+  logic        beat_last;
+
+  if (LANES == 3) begin : g_stream
+    beat_pack #(
+      .LANES(3)
+    ) u_beat_pack (
+      .clk(gclk),
+      .o1_valid(stream_valid),
+      .o1_column(stream_column),
+      .o1_row(stream_row),
+      .samples(stream_samples),
+      .beat(stream_beat),
+      .beat_last(stream_last)
+    );
+  end else begin : g_pair
+    assign stream_beat = '0;
+    assign stream_last = 1'b0;
+  end
+
+  assign beat = (LANES == 3) ? stream_beat : beat_q;
+  assign beat_last = (LANES == 3) ? stream_last : beat_last_q;
+
   // OUTPUT BUFFER
   logic        push;
   logic        pop;
@@ -83,9 +117,9 @@ module pred_out (
       head_last_q <= 1'b0;
     end else if (push || head_valid_q) begin
       if (pop) begin
-        head_last_q <= second_valid_q ? second_last_q : beat_last_q;
+        head_last_q <= second_valid_q ? second_last_q : beat_last;
       end else begin
-        head_last_q <= head_valid_q ? head_last_q : beat_last_q;
+        head_last_q <= head_valid_q ? head_last_q : beat_last;
       end
     end
   end
@@ -93,9 +127,9 @@ module pred_out (
   always_ff @(posedge clk) begin
     if (push || head_valid_q) begin
       if (pop) begin
-        head_data_q <= second_valid_q ? second_data_q : beat_q;
+        head_data_q <= second_valid_q ? second_data_q : beat;
       end else begin
-        head_data_q <= head_valid_q ? head_data_q : beat_q;
+        head_data_q <= head_valid_q ? head_data_q : beat;
       end
     end
   end
@@ -104,8 +138,8 @@ module pred_out (
   // the copy is never marked valid.
   always_ff @(posedge clk) begin
     if (push) begin
-      second_data_q <= beat_q;
-      second_last_q <= beat_last_q;
+      second_data_q <= beat;
+      second_last_q <= beat_last;
     end
   end
 
@@ -116,7 +150,7 @@ module pred_out (
   // STALL FLOP
   // The stall flop is the east edge's register of pred_ready. It takes the ready and the
   // buffer's occupancy after the same edge, so a stall holds exactly while the registered
-  // ready is 0 and both entries are full. Beats are at least four unstalled cycles apart,
+  // ready is 0 and both entries are full. Beats are at least two unstalled cycles apart,
   // so no beat arrives before a stall that a full buffer and a low ready call for.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,5 +1,7 @@
 // Reference buffers: two 256-bit words per reference in SRAM, with their segment registers.
-module ref_buffer (
+module ref_buffer #(
+  parameter int LANES = 2
+) (
   input  logic         clk,           // reference buffer root gate
   input  logic         rst,
 
@@ -14,7 +16,8 @@ module ref_buffer (
 
   // R1 AND H1
   input  logic [1:0]   capture,       // R1 token of that reference
-  output logic [239:0] lanes_segment
+  output logic [239:0] lanes_segment,
+  output logic [239:0] lanes_previous   // three-lane stream only
 );
 
   logic [1:0]         ce_q;
@@ -100,5 +103,25 @@ module ref_buffer (
   end
 
   assign lanes_segment = select_q ? segment[1] : segment[0];
+
+  // SECOND SEGMENT REGISTERS
+  // With three lanes a cycle can take columns of two words. Every read of a reference
+  // moves its segment into the second register, which then holds the word of the previous
+  // cycle that served that reference.
+  if (LANES == 3) begin : g_previous
+    logic [1:0][239:0] previous_q;
+
+    always_ff @(posedge clk) begin
+      for (int x = 0; x < 2; x++) begin
+        if (capture[x]) begin
+          previous_q[x] <= segment[x];
+        end
+      end
+    end
+
+    assign lanes_previous = select_q ? previous_q[1] : previous_q[0];
+  end else begin : g_single
+    assign lanes_previous = '0;
+  end
 
 endmodule

@@ -206,6 +206,7 @@ module waterbuck_mcp
 
   // SEQUENCER
   token_t [STAGES-1:0] stage;
+  lane_work_t [STAGES-1:0][LANES-1:0] lanes;
   logic                rd_valid;
   logic                rd_ref;
   logic [7:0]          rd_addr;
@@ -263,6 +264,7 @@ module waterbuck_mcp
     .row_low(row_low),
     .row_phase(row_phase),
     .stage(stage),
+    .lanes(lanes),
     .gate_enable(gate_enable),
     .busy(control_busy),
     .stamp_now(stamp_now),
@@ -273,6 +275,13 @@ module waterbuck_mcp
   // POSITION
   logic [LANES-1:0][4:0] offset;
   logic [LANES-1:0][3:0] phase;
+  logic [LANES-1:0]      r1_lane_valid;
+  logic [LANES-1:0][3:0] r1_column;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_r1
+    assign r1_lane_valid[lane] = lanes[R1][lane].h;
+    assign r1_column[lane] = lanes[R1][lane].column;
+  end
 
   position #(
     .LANES(LANES)
@@ -291,14 +300,19 @@ module waterbuck_mcp
     .r1_valid(stage[R1].h),
     .r1_ref(stage[R1].slot[0]),
     .r1_pair(stage[R1].slot[3:1]),
+    .r1_lane_valid(r1_lane_valid),
+    .r1_column(r1_column),
     .offset(offset),
     .phase(phase)
   );
 
   // REFERENCE BUFFERS
   logic [239:0] segment;
+  logic [239:0] previous;
 
-  ref_buffer u_ref_buffer (
+  ref_buffer #(
+    .LANES(LANES)
+  ) u_ref_buffer (
     .clk(ref_clk),
     .rst(core_rst),
     .rd_valid(rd_valid),
@@ -309,13 +323,18 @@ module waterbuck_mcp
     .wr_addr(wr_addr),
     .wr_data(wr_data),
     .capture({stage[R1].h && stage[R1].slot[0], stage[R1].h && !stage[R1].slot[0]}),
-    .lanes_segment(segment)
+    .lanes_segment(segment),
+    .lanes_previous(previous)
   );
 
   // HORIZONTAL LANES
-  logic signed [15:0] intermediate [LANES];
+  // The two-lane datapath stays in place at three lanes, where nothing reads it, so it
+  // keeps its own width there.
+  localparam int PAIR_LANES = (LANES == 3) ? 2 : LANES;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
+  logic signed [15:0] intermediate [PAIR_LANES];
+
+  for (genvar lane = 0; lane < PAIR_LANES; lane++) begin : g_hlane
     hfilter_lane u_hfilter (
       .clk(hlane_clk),
       .rst(core_rst),
@@ -330,10 +349,10 @@ module waterbuck_mcp
   end
 
   // VERTICAL WINDOW
-  logic signed [15:0] taps [LANES][8];
+  logic signed [15:0] taps [PAIR_LANES][8];
 
   vwindow #(
-    .LANES(LANES)
+    .LANES(PAIR_LANES)
   ) u_vwindow (
     .clk(window_clk),
     .wr_en(stage[H3].h),
@@ -349,9 +368,9 @@ module waterbuck_mcp
   );
 
   // VERTICAL LANES
-  logic signed [16:0] prediction [LANES];
+  logic signed [16:0] prediction [PAIR_LANES];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_vlane
+  for (genvar lane = 0; lane < PAIR_LANES; lane++) begin : g_vlane
     vfilter_lane u_vfilter (
       .clk(vlane_clk),
       .v1_valid(stage[V1].v),
@@ -369,6 +388,10 @@ module waterbuck_mcp
   logic            mask_head_valid;
   logic [27:0]     mask_head_data;
   logic [1:0][6:0] wedge_weights;
+  logic [3:0][6:0] mask_word;
+  logic            stream_mask_read;
+  logic [5:0]      stream_mask_word;
+  logic            stream_mask_capture;
 
   mask_inbuf u_mask_inbuf (
     .clk(clk),
@@ -390,27 +413,28 @@ module waterbuck_mcp
     .head_valid(mask_head_valid),
     .head_data(mask_head_data),
     .write(mask_write),
-    .rd_valid(stage[V1].b && stage[V1].mode == MODE_WEDGE && !stage[V1].slot[1]),
+    .rd_valid((LANES == 3) ? stream_mask_read : stage[V1].b && stage[V1].mode == MODE_WEDGE && !stage[V1].slot[1]),
     .rd_slot(stage[V1].mask_slot),
-    .rd_word({stage[V1].row, stage[V1].slot[3:2]}),
-    .capture(stage[V3].b && stage[V3].mode == MODE_WEDGE && !stage[V3].slot[1]),
+    .rd_word((LANES == 3) ? stream_mask_word : {stage[V1].row, stage[V1].slot[3:2]}),
+    .capture((LANES == 3) ? stream_mask_capture : stage[V3].b && stage[V3].mode == MODE_WEDGE && !stage[V3].slot[1]),
     .capture_macro(stage[V3].mask_slot[2]),
-    .upper(stage[B1].slot[1]),
+    .upper((LANES == 3) ? 1'b0 : stage[B1].slot[1]),
     .weights(wedge_weights),
+    .word(mask_word),
     .full(mask_full),
     .bad(mask_bad),
     .pending(mask_pending)
   );
 
   // BLEND
-  logic signed [16:0] prediction0 [LANES];
+  logic signed [16:0] prediction0 [PAIR_LANES];
   logic [6:0]         chroma_weights [2];
-  logic [6:0]         mask_weights [LANES];
-  logic [6:0]         difference_weights [LANES];
-  logic [9:0]         blended [LANES];
+  logic [6:0]         mask_weights [PAIR_LANES];
+  logic [6:0]         difference_weights [PAIR_LANES];
+  logic [9:0]         blended [PAIR_LANES];
 
   pair_align #(
-    .LANES(LANES)
+    .LANES(PAIR_LANES)
   ) u_pair_align (
     .clk(blend_clk),
     .hold(stage[B1].v && !stage[B1].slot[0]),
@@ -431,12 +455,12 @@ module waterbuck_mcp
     .rd_m(chroma_weights)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_mask_weight
+  for (genvar lane = 0; lane < PAIR_LANES; lane++) begin : g_mask_weight
     assign mask_weights[lane] = (stage[B1].mode == MODE_WEDGE) ? wedge_weights[lane] : chroma_weights[lane];
   end
 
   blend #(
-    .LANES(LANES)
+    .LANES(PAIR_LANES)
   ) u_blend (
     .clk(blend_clk),
     .rst(core_rst),
@@ -456,17 +480,28 @@ module waterbuck_mcp
   );
 
   // OUTPUT
-  logic output_busy;
+  logic            output_busy;
+  logic [2:0]      stream_valid;
+  logic [2:0][3:0] stream_column;
+  logic [2:0][3:0] stream_row;
+  logic [2:0][9:0] stream_samples;
+  logic            stream_beat;
 
-  pred_out u_pred_out (
+  pred_out #(
+    .LANES(LANES)
+  ) u_pred_out (
     .clk(clk),
     .gclk(output_clk),
     .rst(core_rst),
-    .o1_valid(stage[O1].b),
-    .o1_upper(stage[O1].slot[1]),
-    .o1_last(stage[O1].row == 4'd15 && stage[O1].slot[3:1] == 3'd7),
-    .samples({blended[1], blended[0]}),
-    .o2_beat(stage[O2].b && stage[O2].slot[1]),
+    .o1_valid((LANES == 3) ? 1'b0 : stage[O1].b),
+    .o1_upper((LANES == 3) ? 1'b0 : stage[O1].slot[1]),
+    .o1_last((LANES == 3) ? 1'b0 : stage[O1].row == 4'd15 && stage[O1].slot[3:1] == 3'd7),
+    .samples((LANES == 3) ? '0 : {blended[1], blended[0]}),
+    .stream_valid(stream_valid),
+    .stream_column(stream_column),
+    .stream_row(stream_row),
+    .stream_samples(stream_samples),
+    .o2_beat((LANES == 3) ? stream_beat : stage[O2].b && stage[O2].slot[1]),
     .pred_valid(pred_valid),
     .pred_ready(pred_ready),
     .pred_last(pred_last),
@@ -480,6 +515,215 @@ module waterbuck_mcp
   );
 
   assign core_busy = control_busy || output_busy;
+
+  // THREE-LANE DATAPATH
+  // The lanes take the column stream's own work bits and fields from the lane tokens, and
+  // the command's fields from the stage tokens. The two-lane units above stay in place and
+  // are left unread.
+  if (LANES == 3) begin : g_stream
+    logic [LANES-1:0]      h3_write;
+    logic [LANES-1:0][2:0] h3_slot;
+    logic [LANES-1:0][3:0] h3_column;
+    logic [LANES-1:0]      v1_read;
+    logic [LANES-1:0][2:0] v1_base;
+    logic [LANES-1:0][3:0] v1_column;
+    logic [LANES-1:0]      b1_lane;
+    logic [LANES-1:0][3:0] b1_column;
+    logic [LANES-1:0]      b2_write;
+    logic [LANES-1:0][3:0] b2_row;
+    logic [LANES-1:0][3:0] b2_column;
+    logic [LANES-1:0]      v3_read;
+    logic [LANES-1:0][3:0] v3_row;
+    logic [LANES-1:0][3:0] v3_column;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_field
+      assign h3_write[lane] = lanes[H3][lane].h;
+      assign h3_slot[lane] = lanes[H3][lane].write_slot;
+      assign h3_column[lane] = lanes[H3][lane].column;
+      assign v1_read[lane] = lanes[V1][lane].v;
+      assign v1_base[lane] = lanes[V1][lane].base;
+      assign v1_column[lane] = lanes[V1][lane].column;
+      assign b1_lane[lane] = lanes[B1][lane].b;
+      assign b1_column[lane] = lanes[B1][lane].column;
+      assign b2_write[lane] = lanes[B2][lane].b && stage[B2].mode == MODE_DIFFERENCE && !stage[B2].chroma;
+      assign b2_row[lane] = lanes[B2][lane].row;
+      assign b2_column[lane] = lanes[B2][lane].column;
+      assign v3_read[lane] = lanes[V3][lane].b && stage[V3].mode == MODE_DIFFERENCE && stage[V3].chroma;
+      assign v3_row[lane] = lanes[V3][lane].row;
+      assign v3_column[lane] = lanes[V3][lane].column;
+      assign stream_valid[lane] = lanes[O1][lane].b;
+      assign stream_column[lane] = lanes[O1][lane].column;
+      assign stream_row[lane] = lanes[O1][lane].row;
+    end
+
+    // HORIZONTAL LANES
+    // The last lane of a cycle always lies in the word that is read, so it never takes
+    // the second segment register.
+    logic signed [15:0] stream_intermediate [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
+      hfilter_stream_lane u_hfilter (
+        .clk(hlane_clk),
+        .rst(core_rst),
+        .h1_valid(lanes[H1][lane].h),
+        .h2_valid(lanes[H2][lane].h),
+        .segment(segment),
+        .previous(previous),
+        .take_previous((lane == LANES - 1) ? 1'b0 : lanes[H1][lane].take_previous),
+        .offset(offset[lane]),
+        .phase(phase[lane]),
+        .filter(stage[H1].filter_x),
+        .sample(stream_intermediate[lane])
+      );
+    end
+
+    // VERTICAL WINDOW
+    logic signed [15:0] stream_taps [LANES][8];
+
+    vwindow_stream #(
+      .LANES(LANES)
+    ) u_vwindow (
+      .clk(window_clk),
+      .wr_ref(stage[H3].slot[0]),
+      .wr_en(h3_write),
+      .wr_slot(h3_slot),
+      .wr_column(h3_column),
+      .wr_data(stream_intermediate),
+      .rd_ref(stage[V1].slot[0]),
+      .rd_en(v1_read),
+      .rd_base(v1_base),
+      .rd_column(v1_column),
+      .taps(stream_taps)
+    );
+
+    // MASK WORDS
+    // A pair reads the mask word that one of its blended columns starts.
+    logic [LANES-1:0] v1_word_start;
+    logic [LANES-1:0] v3_word_start;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_word_start
+      assign v1_word_start[lane] = lanes[V1][lane].b && lanes[V1][lane].column[1:0] == 2'd0;
+      assign v3_word_start[lane] = lanes[V3][lane].b && lanes[V3][lane].column[1:0] == 2'd0;
+    end
+
+    always_comb begin
+      stream_mask_word = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (v1_word_start[lane]) begin
+          stream_mask_word = {lanes[V1][lane].row, lanes[V1][lane].column[3:2]};
+        end
+      end
+    end
+
+    assign stream_mask_read = stage[V1].mode == MODE_WEDGE && |v1_word_start;
+    assign stream_mask_capture = stage[V3].mode == MODE_WEDGE && |v3_word_start;
+
+    logic [6:0] stream_wedge [LANES];
+
+    mask_stream #(
+      .LANES(LANES)
+    ) u_mask_stream (
+      .clk(blend_clk),
+      .capture(stream_mask_capture),
+      .word(mask_word),
+      .lane_b(b1_lane),
+      .lane_column(b1_column),
+      .weights(stream_wedge)
+    );
+
+    // CHROMA MASK
+    logic [6:0] stream_chroma [LANES];
+    logic [6:0] stream_difference [LANES];
+
+    chroma_mask_stream #(
+      .LANES(LANES)
+    ) u_chroma_mask (
+      .clk(blend_clk),
+      .wr_en(b2_write),
+      .quadrant(stage[B2].quadrant),
+      .wr_row(b2_row),
+      .wr_column(b2_column),
+      .wr_m(stream_difference),
+      .rd_en(v3_read),
+      .rd_row(v3_row),
+      .rd_column(v3_column),
+      .rd_m(stream_chroma)
+    );
+
+    // VERTICAL LANES AND BLEND
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic signed [16:0] pred [1];
+      logic signed [16:0] pred0 [1];
+      logic [6:0]         weight [1];
+      logic [6:0]         difference [1];
+      logic [9:0]         sample [1];
+
+      vfilter_lane u_vfilter (
+        .clk(vlane_clk),
+        .v1_valid(lanes[V1][lane].v),
+        .v2_valid(lanes[V2][lane].v),
+        .v3_valid(lanes[V3][lane].v),
+        .phase(lanes[V1][lane].vphase),
+        .filter(stage[V1].filter_y),
+        .compound(stage[V1].compound),
+        .taps(stream_taps[lane]),
+        .pred(pred[0])
+      );
+
+      pair_align #(
+        .LANES(1)
+      ) u_pair_align (
+        .clk(blend_clk),
+        .hold(lanes[B1][lane].v && !stage[B1].slot[0]),
+        .pred(pred),
+        .pred0(pred0)
+      );
+
+      assign weight[0] = (stage[B1].mode == MODE_WEDGE) ? stream_wedge[lane] : stream_chroma[lane];
+
+      blend #(
+        .LANES(1)
+      ) u_blend (
+        .clk(blend_clk),
+        .rst(core_rst),
+        .b1_valid(lanes[B1][lane].b),
+        .b2_valid(lanes[B2][lane].b),
+        .p0(pred0),
+        .p1(pred),
+        .mode(stage[B1].mode),
+        .weight0(stage[B1].weight0),
+        .weight1(stage[B1].weight1),
+        .mask_sign(stage[B1].mask_sign),
+        .depth10(stage[B1].depth10),
+        .chroma(stage[B1].chroma),
+        .mask_w(weight),
+        .dw_m(difference),
+        .out(sample)
+      );
+
+      assign stream_difference[lane] = difference[0];
+      assign stream_samples[lane] = sample[0];
+    end
+
+    // OUTPUT
+    // A beat is complete in the pair that holds its fourth column.
+    logic [LANES-1:0] o2_fourth;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_fourth
+      assign o2_fourth[lane] = lanes[O2][lane].b && lanes[O2][lane].column[1:0] == 2'd3;
+    end
+
+    assign stream_beat = |o2_fourth;
+  end else begin : g_pair
+    assign stream_mask_read = 1'b0;
+    assign stream_mask_word = '0;
+    assign stream_mask_capture = 1'b0;
+    assign stream_valid = '0;
+    assign stream_column = '0;
+    assign stream_row = '0;
+    assign stream_samples = '0;
+    assign stream_beat = 1'b0;
+  end
 
   // SCAN
   // The chains are stitched by the flow, which drives scan_out from their last flops.

@@ -51,6 +51,19 @@ package waterbuck_pkg;
     logic [2:0] mask_slot;
   } token_t;
 
+  // Work of one lane in a cycle of the three-lane column stream
+  typedef struct packed {
+    logic       h;
+    logic       v;
+    logic       b;                  // on the reference 1 cycle of the pair
+    logic       take_previous;      // taps from the second segment register
+    logic [3:0] column;
+    logic [2:0] write_slot;
+    logic [2:0] base;
+    logic [3:0] vphase;
+    logic [3:0] row;                // output row
+  } lane_work_t;
+
   // Stage index of the token registers
   localparam int R0 = 0;
   localparam int R1 = 1;

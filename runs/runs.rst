@@ -119,9 +119,19 @@ what followed.
      - 0
      - 36,388
      - 6,940
+   * - ``u3-1`` three-lane units alone
+     - before the derivative's first commit
+     - synthesis of single units, estimate
+     - +0.9 (hfilter_stream_lane), +5.2 (vwindow_stream)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,034 (five units)
+     - 3,835
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
-``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0).
+``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units).
 ``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
@@ -678,3 +688,77 @@ The sign-off command's DRC judges a sample of 52 of the die's 260 windows. On ``
 also ran ``--only drc`` with ``--seed 2`` and ``--seed 3``, which draw other windows; both
 passed, with markers only in the rules that stock blocks break. Windows that none of the
 three draws covered were not checked.
+
+Three-lane units
+----------------
+
+Before the three-lane design was put together, we synthesized each new datapath unit of the
+column stream alone with ``make unit-synth UNIT=NAME``. The run uses the flow's synthesis
+script with ``constraints/unit.sdc``, so it keeps release 1.0's budget: SS libraries,
+27 ps of setup uncertainty and the synthesis derate of 1.10, which is 5% above the
+layout's. The unit's ports stand for registers of the neighbouring units. An input arrives
+135 ps after the edge (scan flop clock to output of 75 ps, 30 ps of skew between two root
+gate nets, 30 ps of wire) and the segment words 215 ps after it, because they also pass
+the choice of the served reference. An output must arrive 80 ps before the edge. The H3
+write is split between the lane (540 ps from its H2 registers) and the window (300 ps), which
+leaves 21 ps of wire. Every unit met 888 ps by the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+     - estimated slack (ps)
+     - release 1.0 unit
+   * - ``hfilter_stream_lane`` (one lane)
+     - 2,269
+     - 153
+     - 301.7
+     - +0.9
+     - ``hfilter_lane``: 2,043 cells, 275.1 um2
+   * - ``vwindow_stream``
+     - 12,889
+     - 4,480
+     - 2,425.3
+     - +5.2
+     - ``vwindow``: 8,578 cells, 1,863.5 um2
+   * - ``chroma_mask_stream``
+     - 5,409
+     - 1,877
+     - 1,040.0
+     - +2
+     - ``chroma_mask``: 3,690 cells, 809.3 um2
+   * - ``beat_pack``
+     - 273
+     - 71
+     - 42.2
+     - +90
+     - packing inside ``pred_out``
+   * - ``mask_stream``
+     - 194
+     - 28
+     - 25.9
+     - +202
+     - none
+
+Synthesis trades spare time for area, so a small estimated slack means only that the clock
+was met. The paths at risk were read with the unbuffered timer, which leaves wide nets
+without buffers and reads worse than the layout will:
+
+- H1 in the lane. The segment words reach the tap registers at 460 ps, 393 ps before they
+  are needed. The select inputs are later, because each drives 80 or more pins without a
+  buffer (``offset`` -22 ps, ``take_previous`` +99 ps unbuffered). The latest path of the
+  lane is still release 1.0's H2 product tree. Choosing the whole word first and then one of
+  17 offsets took 226 cells more than a lane of release 1.0, so we kept it and did not try
+  41 offsets over both words.
+- V1 in the window. The worst path to the tap registers starts at ``rd_base``, which drives
+  64 pins, and has +87 ps unbuffered. The reference is chosen once for all three lanes
+  before each lane's 16-way column select. Synthesis guessed 321 ps to spare for a build
+  for speed. The window grew by 4,311 cells, as the derivative's review estimated.
+
+No long path needed an RTL change, and no segment register had to be duplicated at this
+stage. Duplication for fan-out is left to the placed design. The units were not checked
+in the layout, and the H3 split and the segment budget still have to be confirmed on the
+three-lane netlist at placement.
