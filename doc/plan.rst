@@ -565,6 +565,275 @@ buffer 14 cycles after the read of its first column and is shown on ``pred_data`
 later. The depth is 15 cycles, as at 2 lanes, and the RTL assertion keeps its form (15 allowed
 to the buffer entry).
 
+Control and position
+~~~~~~~~~~~~~~~~~~~~
+
+``pipe_ctrl`` keeps the period decision of Schedule and its registers. At 3 lanes it decides
+each row slot one slot ahead into the plan register and keeps the slot that lane 0's column
+lies in beside it, with lane 0's column and the cycle's reference. Lane k's column is lane 0's
+plus k, and a lane whose column passes 15 takes the next slot's plan. A slot is decided in the
+cycle after the one before it leaves the plan register, which is at least four pairs before a
+lane needs it (an assertion checks that it is there). The first slot of a sub-block is decided
+only in the reference 1 cycle of the last pair of the sub-block before, where that sub-block's
+halves are released, so the command fields of the running sub-block never change under its
+last pair and the next sub-block's first pair follows at once. While no sub-block runs the
+sequencer decides in every cycle, as at 2 lanes.
+
+Each cycle sends one stage token and one lane token per lane down the pipeline. The stage token
+keeps its 2-lane form: its ``h``, ``v`` and ``b`` are set when any lane has the bit, ``slot[0]``
+is the cycle's reference, and it carries the command's fields. The gate enables and the status
+are formed from it as at 2 lanes, so every table of Stage tokens holds. The lane tokens move
+with it and carry the lane's own work and fields:
+
+.. list-table:: Lane token (``lane_work_t``)
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+     - read in
+   * - ``h``, ``v``, ``b``
+     - 1, 1, 1
+     - work bits of the lane's slot, ``b`` in the reference 1 cycle only
+     - R1 to O2
+   * - ``take_previous``
+     - 1
+     - ``h`` and the column lies in another column group than the cycle's last filtered
+       column, so the taps come from the second segment register (never on lane 2)
+     - H1
+   * - ``column``
+     - 4
+     - c, the lane's column in its slot
+     - R1 to O2
+   * - ``write_slot``
+     - 3
+     - ``h_row`` modulo 8 of the cycle's reference in the lane's slot
+     - H3
+   * - ``base``, ``vphase``
+     - 3, 4
+     - window row slot of tap 0 and vertical phase of the cycle's reference in the lane's slot
+     - V1
+   * - ``row``
+     - 4
+     - output row of the lane's slot
+     - V1 to O2
+
+The read address of a cycle is ``{half, h_row, c/8}`` of its last lane with ``h``. A pair reads a
+new mask word when one of its lanes with ``b`` has ``c % 4 = 0``, at word ``4*row + c/4`` of
+that lane.
+
+``position`` keeps one column accumulator per lane and reference. A lane's first column in a
+slot (c below 3) restarts at ``frac_x + c*step_x``, the step into column group 1 (from c = 5, 6
+or 7) also takes off ``1024*base_1``, and every other step adds ``3*step_x``. The accumulator
+moves only in the lane's cycles with ``h``. It gives the lane's tap offset within its own word
+(0 to 16, the horizontal lane's assertion) and its phase in H1.
+
+``ref_buffer`` keeps a second segment register per reference, loaded from the segment register
+on every R1 capture of that reference. Both go to the lanes through the select of the served
+reference:
+
+.. list-table:: ``ref_buffer`` outputs to the horizontal lanes
+   :header-rows: 1
+
+   * - port
+     - width
+     - cycle
+     - meaning
+   * - ``lanes_segment``
+     - 240
+     - 2 (H1)
+     - the word read in this serving cycle
+   * - ``lanes_previous``
+     - 240
+     - 2
+     - the word read in the previous cycle that served the same reference
+
+For the depth assertion the control keeps, for each beat of the last two output rows and each
+of the two pairs that hold its columns, the unstalled cycle of the earliest read that feeds
+those columns: the pair's reference 0 read, or where a lane takes the second segment register,
+the read of the pair before (reference 0 three cycles, reference 1 two cycles before the
+pair's reference 1 read). ``pred_out`` checks both at the beat's entry into the output buffer
+against 15, as at 2 lanes. The design takes 14, and a stamp moved two cycles earlier makes the
+assertion fail in the workload run.
+
+Datapath units at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At three lanes the lanes take the column stream, so every per-lane control input comes from the
+lane's own field of the stage token (``h``, ``v``, ``b``, column ``c``, window slot, base, phase,
+row). ``vfilter_lane`` is unchanged and gets its lane's phase. ``pair_align`` and ``blend`` are
+used once per lane with ``LANES`` = 1, so that each lane's registers load only with its own
+``v`` or ``b``.
+
+.. list-table:: ``hfilter_stream_lane`` (one per lane, wraps ``hfilter_lane``)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``h1_valid``, ``h2_valid``
+     - in
+     - 1, 1
+     - 2 (H1), 3 (H2)
+     - the lane's ``h``
+   * - ``segment``, ``previous``
+     - in
+     - 240, 240
+     - 2
+     - the served reference's segment register (word read in this serving cycle) and its
+       second register (word of the reference's previous serving cycle)
+   * - ``take_previous``
+     - in
+     - 1
+     - 2
+     - the lane's column lies in another word than the read one; tied to 0 for lane 2
+   * - ``offset``, ``phase``, ``filter``
+     - in
+     - 5, 4, 2
+     - 2
+     - tap 0 within the chosen word (0 to 16), phase, ``filter_x``
+   * - ``sample``
+     - out
+     - 16, signed
+     - 4 (H3)
+     - ``Round2(sum, 3)``, combinational from the H2 registers
+
+A column's eight taps always lie inside its own word, so the lane chooses the word first and
+then one of 17 offsets.
+
+.. list-table:: ``vwindow_stream``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``wr_ref``, ``wr_en[k]``, ``wr_slot[k]``, ``wr_column[k]``
+     - in
+     - 1, 1, 3, 4
+     - 4 (H3)
+     - lane k writes its sample into column ``wr_column[k]``, row slot ``wr_slot[k]`` of
+       reference ``wr_ref``, and no other flop
+   * - ``wr_data[k]``
+     - in
+     - 16, signed
+     - 4
+     - the lanes' ``sample`` outputs
+   * - ``rd_ref``, ``rd_en[k]``, ``rd_base[k]``, ``rd_column[k]``
+     - in
+     - 1, 1, 3, 4
+     - 5 (V1)
+     - tap t of lane k is slot ``(rd_base[k] + t) % 8`` of column ``rd_column[k]``
+   * - ``taps[k][8]``
+     - out
+     - 16, signed
+     - 6 (V2)
+     - registered at the end of cycle 5, lane k held while ``rd_en[k]`` is 0
+
+The three lanes of a cycle hold three different columns, so a column is written by at most one
+lane. A read of a flop that is written in the same cycle returns the old value.
+
+.. list-table:: ``mask_stream``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``capture``
+     - in
+     - 1
+     - 7 (V3)
+     - the mask buffer captures a new word; the word before it moves to the previous-word
+       register
+   * - ``word``
+     - in
+     - 4 x 7
+     - 8 (B1)
+     - the mask buffer's captured word
+   * - ``lane_b[k]``, ``lane_column[k]``
+     - in
+     - 1, 4
+     - 8
+     - the lane's ``b`` and column
+   * - ``weights[k]``
+     - out
+     - 7
+     - 8
+     - wedge weight of lane k, from the previous word when its column group differs from
+       that of the pair's last lane with ``b``
+
+The mask buffer reads a word in the pair that holds its first column (a lane with ``b`` and
+``c % 4 = 0``, word ``4*row + c/4``), at most one a pair.
+
+.. list-table:: ``chroma_mask_stream``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``wr_en[k]``, ``quadrant``, ``wr_row[k]``, ``wr_column[k]``
+     - in
+     - 1, 2, 4, 4
+     - 9 (B2)
+     - lane k of a luma difference-weighted sub-block, its luma row and column
+   * - ``wr_m[k]``
+     - in
+     - 7
+     - 9
+     - the lane's ``dw_m``
+   * - ``rd_en[k]``, ``rd_row[k]``, ``rd_column[k]``
+     - in
+     - 1, 4, 4
+     - 7 (V3)
+     - chroma output row and column of lane k
+   * - ``rd_m[k]``
+     - out
+     - 7
+     - 8 (B1)
+     - weight of lane k, held while ``rd_en[k]`` is 0
+
+The two luma columns of a pair can arrive in different cycle pairs, so the unit keeps a running
+sum for each luma column pair j. Column 2j of an even row starts it, and column 2j+1 of the odd
+row R writes ``Round2(sum, 2)`` into row ``8*quadrant[1] + R/2`` and column
+``8*quadrant[0] + j``. A pair reads at most two rows (those of lane 0 and lane 2).
+
+.. list-table:: ``pred_out`` at ``LANES`` = 3 (beat packing in ``beat_pack``)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - cycle
+     - meaning
+   * - ``stream_valid[k]``, ``stream_column[k]``, ``stream_row[k]``
+     - in
+     - 1, 4, 4
+     - 10 (O1)
+     - the lane's ``b``, column and output row
+   * - ``stream_samples[k]``
+     - in
+     - 10
+     - 10
+     - the lane's clipped sample from ``blend``
+   * - ``o2_beat``
+     - in
+     - 1
+     - 11 (O2)
+     - some lane of the O2 token has ``b`` and ``c % 4 = 3``
+
+A beat is complete in O1 of the pair that holds its column 4b+3. Lanes before that lane complete
+it, and lanes after it start the next beat, which waits in three column registers. A beat never
+mixes rows, and ``pred_last`` marks the beat of row 15, column 15. The output buffer, the stall
+flop and both assertions are those of two lanes. Beats are at least two unstalled cycles apart,
+which the stall flop's one-cycle delay needs.
+
 Simulation of the schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
