@@ -1180,31 +1180,30 @@ the two references' segment registers, the window and vertical lanes in the midd
 blend and output at the middle of the east edge, the control along the north edge and the
 registers and scan logic along the south edge.
 
-The core is computed at the floorplan for 54% from the scan-inserted 3-lane netlist, with
-height over width 1.5, as in Core size. It is not frozen yet. The derivative's flow settings
-leave ``CORE_WIDTH`` and ``CORE_HEIGHT`` empty until its RTL freeze, and then hold the core
-that the frozen netlist gave. Until the first 3-lane synthesis we take the cell area to grow
-with the planned count:
+The core was computed at the floorplan for 54% from the scan-inserted 3-lane netlist of the
+RTL freeze (commit ``3a84240``), with height over width 1.5, as in Core size, and is frozen
+in the derivative's flow settings:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
-   * - standard cells, scan flops counted, ``6,243 * 52,000 / 36,388`` from release 1.0's netlist
-     - 8,921 um2
+     - value
+   * - standard cells, scan flops counted
+     - 8,464 um2
    * - macros
      - 6,320 um2
-   * - core area at 54%
-     - 28,224 um2
    * - core, height over width 1.5, on the row and site grid
-     - 137.21 x 206.01 um (763 rows of 2,541 sites)
+     - 135.11 x 202.77 um (751 rows of 2,502 sites)
    * - die, with a 2.16 um margin on each side
-     - 141.53 x 210.33 um
+     - 139.43 x 207.09 um, 28,874 um2
+
+Later RTL changes of the derivative need a reason from a report, a review or a failing
+test, and keep this outline.
 
 The height is well above the 184.16 um that the two reference rows need, so the band
-between the rows grows from about 16 um to about 36 um. The stall flop at the east edge sits
-about 69 um from the root gates in place of 62 um, which adds about 2 ps to the 16 ps of
+between the rows grows from about 16 um to about 35 um. The stall flop at the east edge sits
+about 68 um from the root gates in place of 62 um, which adds about 2 ps to the 16 ps of
 wire measured on ``be-3``. The budget is measured again on the derivative's final layout.
 
 Every instance of the derivative lies below ``u_core``, so its settings give the patterns of

@@ -1,8 +1,8 @@
 # FLOORPLAN
-# The outline follows the three-lane netlist until the derivative's RTL freeze, when its
-# core is written here.
-CORE_WIDTH =
-CORE_HEIGHT =
+# Frozen at the derivative's RTL freeze from 54% of its scan-inserted netlist:
+# core 135.108 x 202.77 um (2502 sites, 751 rows), die 139.428 x 207.09 um.
+CORE_WIDTH = 135.1
+CORE_HEIGHT = 202.7
 REF0_LO = u_core.*ref*0*west*
 REF0_HI = u_core.*ref*0*east*
 REF1_LO = u_core.*ref*1*west*
