@@ -222,6 +222,21 @@ either order, and other unequal pairs, some at the 2x horizontal step.
 Not checked at the ports: the absolute depth of a beat (left to the RTL assertion), and any
 bound on the cost of the random receiver, which is only held to the schedule as a minimum.
 
+Surviving mutants at three lanes
+--------------------------------
+
+The sign-off command's mutants pass at 3 lanes (2 of 2), with two survivors in control
+logic. Neither has a better test yet:
+
+- Mutant 92 holds ``h1_valid`` of horizontal lane 2 at 1, so the lane's H1 registers also
+  load in cycles in which it has no work. By our reasoning no port can show it: the H2
+  registers load only with the lane's own H2 bit, so an idle load is overwritten by the next
+  cycle with work before anything reads it. Only power changes. This is reasoning, not a
+  proof.
+- Mutant 109 holds ``!stall_q`` at 1 in ``pred_out``'s push, so a beat in O2 could enter the
+  output buffer during a stall. No run at 3 lanes makes a stall start while a completed beat
+  sits in O2, so the bench misses it. This is an open miss of the bench.
+
 Vectors for integration tests
 -----------------------------
 

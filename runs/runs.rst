@@ -129,9 +129,29 @@ what followed.
      - n/a
      - 21,034 (five units)
      - 3,835
+   * - ``syn-l3`` first three-lane synthesis
+     - ``3a84240`` (RTL freeze of the derivative)
+     - synthesis, estimate
+     - +0.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 43,949
+     - 13,782 (macros in)
+   * - ``l3-1`` first back end of the derivative
+     - ``e017eab`` (outline frozen)
+     - GDS, views, full sign-off started
+     - +27.1 (flow parasitics)
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 52,048
+     - 9,263
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
-``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units).
+``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units), ``syn-l3`` and ``l3-1`` (Three-lane derivative).
 ``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
@@ -762,3 +782,52 @@ No long path needed an RTL change, and no segment register had to be duplicated 
 stage. Duplication for fan-out is left to the placed design. The units were not checked
 in the layout, and the H3 split and the segment budget still have to be confirmed on the
 three-lane netlist at placement.
+
+Three-lane derivative
+---------------------
+
+The first synthesis of ``waterbuck_mcp_l3`` at the RTL freeze (``3a84240``) gave 43,949
+cells and 11,998 registers at an estimated worst slack of +0.5 ps, SLVT 6.5%, against 29,181
+cells at ``LANES`` = 2. The 2-lane netlist of the same RTL stayed byte for byte that of
+release 1.0. The 3-lane bench passed its 12 runs through the sign-off command (246 and 406
+cycles per sub-block), and coverage (3 of 3) and mutants (2 of 2) passed at 3 lanes with two
+control survivors, mutants 92 and 109 (Waterbuck-MCP verification plan, Surviving mutants at three lanes).
+
+The first floorplan put 8,464 um2 of cells (scan flops counted) and 6,320 um2 of macros in
+a core of 135.11 x 202.77 um at 54%, and global placement read -6.7 ps. We froze that
+outline (``e017eab``) and ran the flow to GDS on 4 threads (run ``l3-1``). The router's own
+timing at the end::
+
+    final func_slow: setup 26.8 ps (TNS 0.0), hold 20.1 ps (TNS 0.0)
+    final func_fast: setup 219.4 ps (TNS 0.0), hold 6.7 ps (TNS 0.0)
+    final cells: 52048, LVT 11801, RVT 32847, SLVT 7400 (14.2%)
+
+The placed count, 52,048 (taps and end cells aside), is that of the estimate of about
+52,000. Cells by kind (``scripts/cell_breakdown.py``): 28,785 synthesized logic, 11,992
+flops, 1,972 clock gates, 3,102 repair buffers and 867 rebuilt cells, 2,054 clock tree
+buffers, 2,019 hold buffers (1,571 on flop D pins, 426 on SI, 19 on SRAM ``wd_in``), 614 in
+the scan enable trees and 529 port buffers.
+
+Worst paths (``make paths``, flow parasitics, setup at SS in ``func``, hold at FF)::
+
+    setup, register to register   +27.1  u_vwindow.g_lane[1].taps_q[3][2] -> g_lane[1].u_vfilter.u_tap_sum.sum_q[8] (V2)
+    setup, register to register   +33.4  hfilter lane 2 coefficient_q[4] -> u_tap_sum.sum_q[15] (H2)
+    setup, input to register      +33.8  ref_valid -> u_ref_inbuf.u_fifo.ready_q
+    setup, register to output    +181.1  u_ref_inbuf.u_fifo.ready_q -> ref_ready
+    setup, clock-gate enable      +79.1  ref_valid -> clockgate$_471/ENA
+    hold, every group              +6.7  scan hop into u_pipe_ctrl.token_q[339]/SI
+
+The tap select paths at risk, H1 over two segments and V1's 32-way window select, are not
+among the worst: the closest paths are the product trees of H2 and V2, as in release 1.0.
+The stall path from the stall flop to the root gates has +250.5 ps at the blend gate (112 um
+of wire, 13.3 ps) and at least +278.8 ps at the others, against +212 ps on ``be-3``, so the
+larger outline costs the path nothing that matters.
+
+The own checks on ``l3-1`` (``make signoff LEVEL=waterbuck_mcp_l3``): scan shift through all
+16 chains (749 or 750 flops, one lockup latch) passed, SLVT 14.22% passed, the view check
+passed, and the four-state check passed on the netlist but failed on the RTL: the range
+assertion on ``p0`` in ``blend`` fires in the four-state simulation of the 3-lane RTL, while
+every output stayed known after reset. The two-state benches do not fire it. It is not
+diagnosed and stands in ``signoff/pending``. The sign-off command's full run on this layout
+had not ended when this record was written.
+
