@@ -997,7 +997,7 @@ root of every gated clock net, the same count gave 45,119 and 52,498, so F follo
 layout flow, and every term must be counted again from the final netlist of the run that a
 figure is quoted for.
 
-The present RTL at 3 lanes misses the lane-scaled throughput (Waterbuck-MCP design review,
+Release 1.0's RTL at 3 lanes would miss the lane-scaled throughput (Waterbuck-MCP design review,
 row 9) and is not a candidate. A 3-lane design that meets 253 cycles per sub-block needs the
 following changes, whose sizes we estimate from the parts that they extend:
 
@@ -1018,14 +1018,169 @@ following changes, whose sizes we estimate from the parts that they extend:
   cells.
 
 These additions come to about 4,900 cells of logic and registers, and with the lanes'
-present share of layout buffers (7%) to about A = 5,300 placed cells. The lane-scaled
-design at 3 lanes would then place ``F + S + 3 * P + A``, about 49,000 cells, 2% under the
-plan, while 2 lanes place 36,388, 27% under it. A 3-lane design with these lanes is
-therefore the setting nearest to the planned size. It is a change of the architecture that
-needs its own review, and it has not been built. The block stays at ``LANES`` = 2, which
-meets the throughput, and no cell is added to reach a size. The planned size is corrected
-to ``N(2) = F + S + 2 * P``, 36,388 placed cells on ``be-3``, and the 3-lane estimate stands
-beside it for the decision.
+present share of layout buffers (7%) to about A = 5,300 placed cells, about 49,000 in all at
+3 lanes. The derivative's design review added the window select that the column stream
+forces and put the estimate at about 52,000. The release 1.0 block stays at ``LANES`` = 2
+and 36,388 placed cells. The three-lane derivative ``waterbuck_mcp_l3`` was then built as
+a second macro, and its count follows. No cell is added to reach a size.
+
+The derivative's count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed layout of ``waterbuck_mcp_l3``, run ``l3-1``, holds 52,048 standard cells
+(taps and end cells aside). We counted it by part as above, with every instance name taken
+below the level's prefix ``u_core.``. At 3 lanes the registers that belong to a lane are
+those of the column stream's lanes in the ``g_stream`` blocks (``hfilter_stream_lane``, and
+each lane's ``vfilter_lane``, reference 0 hold and ``blend``), the tap registers of
+``vwindow_stream`` and the per-lane accumulators of ``position``. The second segment
+registers, ``mask_stream``, ``chroma_mask_stream``, the beat packing and the lane tokens sit
+in no lane and count as fixed, as the window rows and the chroma mask did on ``be-3``.
+
+.. list-table:: Cells of ``l3-1`` by part
+   :header-rows: 1
+
+   * - part
+     - logic and registers
+     - layout buffers
+     - all
+     - ``be-3``, all
+   * - fixed, F
+     - 20,760
+     - 5,639
+     - 26,399
+     - 21,680
+   * - shared, S
+     - 743
+     - 229
+     - 972
+     - 394
+   * - scaled, per lane, P
+     - 7,402
+     - 824
+     - 8,226
+     - 7,157
+   * - ``F + S + 3 * P``
+     - 43,709
+     - 8,339
+     - 52,048
+     - 43,545
+
+The derivative places 8,503 cells more than release 1.0's ``N(3)``. F grew by 4,719, S by
+578 and ``3 * P`` by 3,206. A lane holds nearly the same registers as before (498 against
+497), while its logic grew by 704 cells and its layout buffers by 366. Most of the latter
+are repair buffers (682 a lane against 348), placed in front of the window select and the
+adder trees of both filters. The window select takes the largest share, since every window
+column served in V1 now feeds all three lanes, where at 2 lanes each column fed one lane.
+
+The register groups below show where the growth sits. Each figure counts the group's
+registers and the cells that feed only them. For a group that belongs to the lanes the
+release's figure is also taken to 3 lanes. ``make lane-size`` lists these groups at 3 lanes,
+and the script's ``--all-groups`` option lists them on ``be-3`` too.
+
+.. list-table:: Register groups of ``l3-1`` against ``be-3``
+   :header-rows: 1
+
+   * - group
+     - ``be-3``
+     - ``be-3`` at 3 lanes
+     - ``l3-1``
+     - change
+     - estimated
+   * - second segments
+     - none
+     - none
+     - 641
+     - +641
+     - +657
+   * - segment registers
+     - 657
+     - 657
+     - 638
+     - -19
+     -
+   * - hfilter tap select
+     - 1,949
+     - 2,924
+     - 3,357
+     - +433
+     - +2,700
+   * - window taps
+     - 3,600
+     - 5,400
+     - 7,612
+     - +2,212
+     - +4,300
+   * - window rows
+     - 6,476
+     - 6,476
+     - 7,373
+     - +897
+     - +360
+   * - chroma mask read
+     - 967
+     - 967
+     - 2,338
+     - +1,371
+     - +1,500
+   * - chroma mask write
+     - 3,143
+     - 3,143
+     - 3,881
+     - +738
+     -
+   * - beat packing
+     - 147
+     - 147
+     - 297
+     - +150
+     - +240
+   * - vfilter coefficients
+     - 324
+     - 486
+     - 752
+     - +266
+     -
+   * - mask stream
+     - none
+     - none
+     - 67
+     - +67
+     -
+   * - stage tokens and lane tokens
+     - 951
+     - 951
+     - 1,688
+     - +737
+     -
+
+The estimate was release 1.0's ``N(3)`` plus the six additions that the derivative's
+architecture names (Waterbuck-MCP architecture, Three-lane derivative), 43,545 + 9,757 =
+53,302 cells, which the review takes as about 52,000 (Waterbuck-MCP design review, row 31).
+The figures for the second segments, the tap select and the beat packing come from the
+list above, the others from the review. The count lands within 3% of both totals, but its
+parts differ from the estimate:
+
+- The two selects that were expected to grow most grew far less, by 433 cells against 2,700
+  and by 2,212 against 4,300. A horizontal lane picks its whole word from the two segment
+  registers first and then runs the 17-offset select of one segment, so its select is not
+  twice as wide, and lane 2 never takes the second register. The window read chooses the
+  reference once for all three lanes, because a cycle serves one reference, and each lane
+  then picks one of 16 columns.
+- The window write costs 897 cells against 360. Each column compares the three lanes'
+  columns and takes its sample and row slot from the lane that writes it.
+- The chroma mask read is close to its estimate. Its write, which the estimate left as it
+  was, grew by 738 cells, because each of the 8 column pairs keeps its own running sum and
+  takes its columns from any lane.
+- Three groups were not among the six additions. They are the lane tokens (525 registers,
+  while the stage token shrank from 376 to 240), the coefficient select for each vertical
+  lane's own phase, which the list above put at 100 cells a lane, and ``mask_stream``. The
+  remaining 1,010 cells lie outside these groups, in other lane logic and in buffers whose
+  loads span groups.
+
+The six named additions came to 5,704 cells against 9,757, and the unnamed ones to 2,799,
+so the total agrees while its parts do not. At 52,048 placed cells the derivative is 4%
+above the planned size of about 50,000 and is the design at that size, while release 1.0
+places 36,388. We neither pad nor cut function to move either count.
 
 Floorplan
 ---------

@@ -15,8 +15,10 @@ LEFS = [
 ]
 
 # REGISTER UNITS
-# A register scales with LANES when it sits in a lane's module or in a per-lane part of
-# vwindow, position or blend, or in the reference 0 hold ahead of the blend.
+# Names are matched below the level's instance prefix. A register scales with LANES when it
+# sits in a lane's module or in a per-lane part of vwindow, position or blend, or in the
+# reference 0 hold ahead of the blend. At 3 lanes the column stream has its own lanes in the
+# g_stream blocks, each with its vertical filter, reference 0 hold and blend.
 SCALED = [
     r"g_hlane\[\d+\]\.",
     r"g_vlane\[\d+\]\.",
@@ -25,21 +27,39 @@ SCALED = [
     r"u_blend\.g_lane\[\d+\]\.",
     r"u_blend\.out",
     r"u_pair_align\.pred0",
+    r"g_stream\.g_hlane\[\d+\]\.",
+    r"g_stream\.g_lane\[\d+\]\.",
+    r"g_stream\.u_vwindow\.g_lane\[\d+\]\.",
 ]
 UNIT_NAMES = [
     ("hfilter lanes", r"g_hlane"), ("vfilter lanes", r"g_vlane"), ("window taps", r"u_vwindow\.taps"),
     ("window rows", r"u_vwindow\."), ("position lanes", r"u_position\.g_lane"), ("position", r"u_position\."),
     ("blend lanes", r"u_blend\.(g_lane|out)"), ("blend", r"u_blend\."), ("reference 0 hold", r"u_pair_align\."),
+    ("hfilter lanes", r"g_stream\.g_hlane"), ("vfilter lanes", r"g_stream\.g_lane\[\d+\]\.u_vfilter"),
+    ("reference 0 hold", r"g_stream\.g_lane\[\d+\]\.u_pair_align"),
+    ("blend lanes", r"g_stream\.g_lane\[\d+\]\.u_blend"),
+    ("window taps", r"g_stream\.u_vwindow\.g_lane"), ("window rows", r"g_stream\.u_vwindow\."),
+    ("second segments", r"u_ref_buffer\.g_previous\."), ("mask stream", r"g_stream\.u_mask_stream\."),
+    ("chroma mask", r"g_stream\.u_chroma_mask\."), ("beat packing", r"u_pred_out\.g_stream\."),
+    ("lane tokens", r"u_pipe_ctrl\.g_stream\."),
 ]
+STREAM = r"(g_stream|u_\w+\.g_stream)\."
 
-# Register groups whose own cones size the changes of a 3-lane design.
+# Register groups whose own cones size the changes of a 3-lane design. The third field says
+# where a group is listed by default: at both lane settings, or at 3 lanes only.
 GROUPS = [
-    ("segment registers", r"u_ref_buffer\.g_ref\[\d+\]\.segment_q"),
-    ("hfilter tap select", r"g_hlane\[\d+\]\.u_hfilter\.g_tap\[\d+\]\.sample_q"),
-    ("window taps", r"u_vwindow\.taps"),
-    ("vfilter coefficients", r"g_vlane\[\d+\]\.u_vfilter\.g_tap\[\d+\]\.coefficient_q"),
-    ("beat packing", r"u_pred_out\.(beat|low)_q"),
-    ("stage tokens", r"u_pipe_ctrl\.token_q"),
+    ("segment registers", r"u_ref_buffer\.g_ref\[\d+\]\.segment_q", "both"),
+    ("second segments", r"u_ref_buffer\.g_previous\.previous_q", "stream"),
+    ("hfilter tap select", r"(g_stream\.)?g_hlane\[\d+\]\.u_hfilter\.(u_lane\.)?g_tap\[\d+\]\.sample_q", "both"),
+    ("window taps", r"u_vwindow\.taps|g_stream\.u_vwindow\.g_lane\[\d+\]\.taps_q", "both"),
+    ("window rows", r"u_vwindow\.window|g_stream\.u_vwindow\.g_column\[\d+\]\.rows", "stream"),
+    ("vfilter coefficients", r"(g_vlane|g_stream\.g_lane)\[\d+\]\.u_vfilter\.g_tap\[\d+\]\.coefficient_q", "both"),
+    ("chroma mask read", r"(g_stream\.)?u_chroma_mask\.(g_lane\[\d+\]\.)?rd_m", "stream"),
+    ("chroma mask write", r"(g_stream\.)?u_chroma_mask\.", "stream"),
+    ("mask stream", r"g_stream\.u_mask_stream\.", "stream"),
+    ("beat packing", r"u_pred_out\.(beat|low)_q|u_pred_out\.g_stream\.u_beat_pack\.", "both"),
+    ("stage tokens", r"u_pipe_ctrl\.token_q", "both"),
+    ("lane tokens", r"u_pipe_ctrl\.g_stream\.lanes_q", "stream"),
 ]
 
 # CELL KINDS
@@ -122,6 +142,29 @@ def is_endpoint(cell):
     return cell.startswith(("SDF", "DFF", "DLL", "DHL", "fakeram"))
 
 
+def below(name, prefix):
+    return name[len(prefix):] if name.startswith(prefix) else name
+
+
+def find_prefix(instances):
+    # The stage token register of the control sits directly below the level's prefix.
+    matches = (re.match(r"(.*)u_pipe_ctrl\.token_q", name) for name in instances)
+    found = {match.group(1) for match in matches if match}
+    if len(found) != 1:
+        sys.exit(f"FAIL no single instance prefix found from the stage token registers ({sorted(found)}), "
+                 "give --prefix")
+    return found.pop()
+
+
+def find_lanes(instances, prefix):
+    lanes = set()
+    for name, (cell, _, _) in instances.items():
+        match = re.match(r"(g_stream\.)?g_hlane\[(\d+)\]\.", below(name, prefix))
+        if match and is_endpoint(cell):
+            lanes.add(int(match.group(2)))
+    return len(lanes)
+
+
 def register_unit(name):
     for pattern in SCALED:
         if re.match(pattern, name):
@@ -132,7 +175,7 @@ def register_unit(name):
 # CONE ATTRIBUTION
 # A cell belongs to what its output cone reaches: the registers, macros and ports that it
 # computes or clocks. Clock gates and clock buffers pass through to the registers below.
-def attribute(instances):
+def attribute(instances, prefix):
     loads = defaultdict(list)
     for name, (cell, _, inputs) in instances.items():
         for net in inputs:
@@ -140,7 +183,8 @@ def attribute(instances):
     reached = {}
     for name, (cell, _, _) in instances.items():
         if is_endpoint(cell):
-            reached[name] = frozenset([register_unit(name) if not cell.startswith("fakeram") else "fixed"])
+            unit = "fixed" if cell.startswith("fakeram") else register_unit(below(name, prefix))
+            reached[name] = frozenset([unit])
 
     def following(name):
         return [load for net in instances[name][1] for load in loads.get(net, [])]
@@ -168,7 +212,7 @@ def attribute(instances):
     return reached
 
 
-def group_cones(instances):
+def group_cones(instances, prefix):
     loads = defaultdict(list)
     for name, (cell, _, inputs) in instances.items():
         for net in inputs:
@@ -176,7 +220,8 @@ def group_cones(instances):
     labels = {}
     for name, (cell, _, _) in instances.items():
         if is_endpoint(cell):
-            labels[name] = next((label for label, pattern in GROUPS if re.match(pattern, name)), "other")
+            local = below(name, prefix)
+            labels[name] = next((label for label, pattern, _ in GROUPS if re.match(pattern, local)), "other")
     sizes = Counter(label for label in labels.values())
     cones = Counter()
     memo = {}
@@ -233,8 +278,11 @@ def main():
                                                  "placed count at another lane count.")
     parser.add_argument("build", help="build folder with 6_final.v")
     parser.add_argument("--netlist", help="default BUILD/6_final.v")
-    parser.add_argument("--lanes", type=int, default=2, help="lane count of the netlist")
+    parser.add_argument("--lanes", type=int, help="lane count of the netlist, default its count of horizontal lanes")
     parser.add_argument("--target", type=int, default=3, help="lane count to estimate")
+    parser.add_argument("--prefix", help="instance prefix of the level (u_core. at the derivative), default found "
+                                         "from the stage token registers")
+    parser.add_argument("--all-groups", action="store_true", help="list every register group at either lane setting")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
@@ -244,7 +292,16 @@ def main():
         sys.exit(f"missing netlist: {netlist}")
     directions = read_directions(args.platform)
     instances = read_netlist(netlist, directions)
-    reached = attribute(instances)
+    prefix = find_prefix(instances) if args.prefix is None else args.prefix
+    lanes = find_lanes(instances, prefix)
+    if lanes == 0:
+        sys.exit(f"FAIL no horizontal lane register below the prefix '{prefix}'")
+    if args.lanes is not None and args.lanes != lanes:
+        sys.exit(f"FAIL the netlist has {lanes} horizontal lanes, not {args.lanes}")
+    args.lanes = lanes
+    registers = [below(name, prefix) for name, (cell, _, _) in instances.items() if is_endpoint(cell)]
+    stream = any(re.match(STREAM, name) for name in registers)
+    reached = attribute(instances, prefix)
 
     # COUNT
     counts = defaultdict(Counter)
@@ -256,7 +313,7 @@ def main():
         counts[kind_of(name, cell)][part] += 1
         if is_endpoint(cell):
             for label, pattern in UNIT_NAMES:
-                if re.match(pattern, name):
+                if re.match(pattern, below(name, prefix)):
                     units[label] += 1
                     break
     total = Counter()
@@ -264,7 +321,8 @@ def main():
         total.update(row)
     cells = sum(total.values())
 
-    print(f"netlist {netlist}: {cells} cells without macros, LANES = {args.lanes}")
+    print(f"netlist {netlist}: {cells} cells without macros, LANES = {args.lanes}"
+          + (f", instance prefix {prefix}" if prefix else ""))
     print(f"{'kind':18} {'scaled':>8} {'shared':>8} {'fixed':>8} {'total':>8}")
     for kind in ["registers", "clock gates", "synthesis logic", "resized logic", "tie cells", "hold buffers",
                  "repair buffers", "port buffers", "clock tree", "scan cells"]:
@@ -274,9 +332,10 @@ def main():
     print()
     print("registers by unit: " + ", ".join(f"{label} {count}" for label, count in units.items()))
 
-    sizes, cones = group_cones(instances)
+    sizes, cones = group_cones(instances, prefix)
+    listed = [label for label, _, scope in GROUPS if scope == "both" or stream or args.all_groups]
     print("register groups, with the cells that feed only them:")
-    for label, _ in GROUPS:
+    for label in listed:
         print(f"  {label:22} {sizes[label]:6d} registers {cones[label]:6d} cells")
 
     # ESTIMATE
@@ -299,6 +358,10 @@ def main():
               f"= {estimate:.0f}")
     if total["scaled"] == 0 or total["fixed"] == 0:
         sys.exit("FAIL no cell was attributed to the lanes or to the fixed part")
+    empty = [label for label, _, scope in GROUPS
+             if label in listed and sizes[label] == 0 and (scope == "both" or stream)]
+    if empty:
+        sys.exit(f"FAIL no register matched the groups {', '.join(empty)}")
 
 
 if __name__ == "__main__":
