@@ -225,17 +225,33 @@ bound on the cost of the random receiver, which is only held to the schedule as 
 Surviving mutants at three lanes
 --------------------------------
 
-The sign-off command's mutants pass at 3 lanes (2 of 2), with two survivors in control
-logic. Neither has a better test yet:
+The sign-off command's mutants pass at 3 lanes, with two survivors in control logic. We
+answer a survivor with a better test and never change the design to remove one, but no
+input at the ports makes either of these change an output. With each applied by hand, all
+twelve runs still pass at 3 lanes, and the first also passes at 2 lanes, where the draw has
+not picked it. Neither is proved on the whole design, because the sign-off command's proof
+does not decide them within its time.
 
-- Mutant 92 holds ``h1_valid`` of horizontal lane 2 at 1, so the lane's H1 registers also
-  load in cycles in which it has no work. By our reasoning no port can show it: the H2
-  registers load only with the lane's own H2 bit, so an idle load is overwritten by the next
-  cycle with work before anything reads it. Only power changes. This is reasoning, not a
-  proof.
-- Mutant 109 holds ``!stall_q`` at 1 in ``pred_out``'s push, so a beat in O2 could enter the
-  output buffer during a stall. No run at 3 lanes makes a stall start while a completed beat
-  sits in O2, so the bench misses it. This is an open miss of the bench.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``!stall_q`` stuck at 1 in ``push`` of ``pred_out``
+     - The stall flop is set when ``pred_ready`` is low at an edge that fills the second
+       entry, and held while both entries stay full and ``pred_ready`` low, so a full
+       buffer is always stalled. A stall therefore begins right after a push, and O2 then
+       holds the token that follows a completed beat. Beats are at least two unstalled
+       cycles apart, so that token never completes a beat, and ``o2_beat`` is 0 whenever
+       the stall flop is set. The term would matter only if two beats came in consecutive
+       unstalled cycles.
+   * - ``h1_valid`` of horizontal lane 2 stuck at 1
+     - The lane's H1 registers then load at every edge of the lane clock, also for
+       columns that the lane does not filter. The H2 registers load only with the lane's
+       own ``h`` in H2, and the edge before that one is always the edge that loaded the
+       same column in H1, because the gated lane clock has no edge while the pipeline is
+       stalled. The extra loads are overwritten before they are read, so every register
+       after H1 keeps the values that it has without the mutant.
 
 Vectors for integration tests
 -----------------------------

@@ -791,7 +791,7 @@ cells and 11,998 registers at an estimated worst slack of +0.5 ps, SLVT 6.5%, ag
 cells at ``LANES`` = 2. The 2-lane netlist of the same RTL stayed byte for byte that of
 release 1.0. The 3-lane bench passed its 12 runs through the sign-off command (246 and 406
 cycles per sub-block), and coverage (3 of 3) and mutants (2 of 2) passed at 3 lanes with two
-control survivors, mutants 92 and 109 (Waterbuck-MCP verification plan, Surviving mutants at three lanes).
+control survivors, mutants 92 and 109, which no port shows by the reasoning of the Waterbuck-MCP verification plan (Surviving mutants at three lanes).
 
 The first floorplan put 8,464 um2 of cells (scan flops counted) and 6,320 um2 of macros in
 a core of 135.11 x 202.77 um at 54%, and global placement read -6.7 ps. We froze that
