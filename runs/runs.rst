@@ -825,9 +825,15 @@ larger outline costs the path nothing that matters.
 
 The own checks on ``l3-1`` (``make signoff LEVEL=waterbuck_mcp_l3``): scan shift through all
 16 chains (749 or 750 flops, one lockup latch) passed, SLVT 14.22% passed, the view check
-passed, and the four-state check passed on the netlist but failed on the RTL: the range
+passed, the idle ratio passed at 7.19% (standard cells 2.07 mW idle and 28.73 mW in the
+workload at TT with the flow's SPEF, macros about 17.2 mW in the workload as an estimate,
+standard-cell leakage at SS 1.10 mW idle), and the four-state check passed on the netlist
+but failed on the RTL: the range
 assertion on ``p0`` in ``blend`` fires in the four-state simulation of the 3-lane RTL, while
 every output stayed known after reset. The two-state benches do not fire it. It is not
 diagnosed and stands in ``signoff/pending``. The sign-off command's full run on this layout
-had not ended when this record was written.
+had passed lock, rebuilt, size, placement, structure, design, equiv, lvs, crossings, grid,
+parasitics, electrical, slack (36 of 36), corners, rtl, routing, macros, bench, power and
+coverage when this record was written; IR drop, DRC, the clock checks, the netlist
+simulations, mutants and the rest had not ended, so the derivative has no verdict yet.
 
