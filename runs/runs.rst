@@ -823,6 +823,14 @@ The stall path from the stall flop to the root gates has +250.5 ps at the blend 
 of wire, 13.3 ps) and at least +278.8 ps at the others, against +212 ps on ``be-3``, so the
 larger outline costs the path nothing that matters.
 
+.. image:: ../doc/img/layout_l3.png
+   :width: 300
+
+The picture is the routed layout of ``l3-1`` (``scripts/layout_png.py``): the reference
+buffers at the west edge with the 16.5 um channel between their columns, the mask buffers
+in the north-east corner, and the logic spread from the channel towards the east port, with
+rows left free at the east edge's north and south ends.
+
 The own checks on ``l3-1`` (``make signoff LEVEL=waterbuck_mcp_l3``): scan shift through all
 16 chains (749 or 750 flops, one lockup latch) passed, SLVT 14.22% passed, the view check
 passed, the idle ratio passed at 7.19% (standard cells 2.07 mW idle and 28.73 mW in the
