@@ -840,8 +840,8 @@ but failed on the RTL: the range
 assertion on ``p0`` in ``blend`` fires in the four-state simulation of the 3-lane RTL, while
 every output stayed known after reset. The two-state benches do not fire it. It is not
 diagnosed and stands in ``signoff/pending``. The sign-off command's full run on this layout
-had passed lock, rebuilt, size, placement, structure, design, equiv, lvs, crossings, grid,
-parasitics, electrical, slack (36 of 36), corners, rtl, routing, macros, bench, power and
-coverage when this record was written; IR drop, DRC, the clock checks, the netlist
-simulations, mutants and the rest had not ended, so the derivative has no verdict yet.
+had passed 29 checks when this record was written, among them slack (36 of 36), corners,
+clocks, sdc, ir (1.55% or 10.8 mV on VDD, 1.31% on VSS), drc (59 of the die's 294 windows),
+lvs, gatesim (24 of 24), bench and coverage. Mutants and the last checks had not ended, so
+the derivative has no verdict yet.
 
