@@ -840,8 +840,12 @@ but failed on the RTL: the range
 assertion on ``p0`` in ``blend`` fires in the four-state simulation of the 3-lane RTL, while
 every output stayed known after reset. The two-state benches do not fire it. It is not
 diagnosed and stands in ``signoff/pending``. The sign-off command's full run on this layout
-had passed 29 checks when this record was written, among them slack (36 of 36), corners,
-clocks, sdc, ir (1.55% or 10.8 mV on VDD, 1.31% on VSS), drc (59 of the die's 294 windows),
-lvs, gatesim (24 of 24), bench and coverage. Mutants and the last checks had not ended, so
-the derivative has no verdict yet.
+ended in SIGNOFF FAIL with 29 checks passed, among them slack (36 of 36), corners, clocks,
+sdc, ir (1.55% or 10.8 mV on VDD, 1.31% on VSS), drc (59 of the die's 294 windows), lvs,
+gatesim (24 of 24), bench, coverage and mutants. Its figures include setup slack 34.1 ps,
+hold 6.7 ps, power 52.2 mW and 428,770 um of wire. The one failure::
+
+    error run: runs/signoff.csv has no row for waterbuck_mcp_l3: run once with --record, and commit it
+
+A run with ``--record`` has not been made, and the item stands in ``signoff/pending``.
 
