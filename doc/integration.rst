@@ -523,3 +523,48 @@ the standard cells and 27.89 mW in the macros. It averages the whole workload ru
 (5,775.7 ns), where the table takes only its sustained part. Its macro figure adds the
 specification's SRAM allowance of 2.5 mW for each 256x128 macro and 0.8 mW for each
 256x32, which is 11.6 mW for the six macros.
+
+Three-lane derivative
+---------------------
+
+``waterbuck_mcp_l3`` is the same design at ``LANES`` = 3, a second hard macro with the
+same ports, pin edges and layers, clocks, resets, port budgets, registers and supplies as
+release 1.0. Its views are committed in ``views_l3/``, cut from run ``l3-1``. It is not
+signed off yet (README, Three-lane derivative), so these figures are those of a layout that
+has not passed the record of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``waterbuck_mcp_l3`` (``l3-1``)
+     - release 1.0 (``be-3``)
+   * - die
+     - 139.428 x 207.09 um, 28,874 um2
+     - 128.952 x 191.43 um, 24,685 um2
+   * - placed cells
+     - 52,048
+     - 36,388
+   * - cycles per sub-block, unit and 2x vertical step
+     - 246 and 406
+     - 368 and 608
+   * - ``clk`` arrival at the registers, SS (min, mean, max)
+     - 206.1, 270.4, 311.9 ps
+     - 268 ps mean
+   * - ``clk`` arrival at the registers, FF (min, mean, max)
+     - 125.1, 161.0, 185.9 ps
+     -
+   * - ``hclk`` mean arrival, SS and FF
+     - 107.1 and 63.1 ps
+     -
+   * - static drop, ``VDD`` and ``VSS``
+     - 1.55% (10.8 mV) and 1.31%
+     - 2.42% and 2.24%
+   * - standard-cell power at TT, idle and workload
+     - 2.07 and 28.73 mW (7.19%)
+     - 1.83 and 17.79 mW (10.30%)
+
+The beats of a row leave the east port 2, 2 and 4 cycles apart in place of every 4 cycles,
+so a receiver sees twice the peak beat rate (Waterbuck-MCP interface specification, Beat
+spacing at 3 lanes). The pins lie on the same edges but at positions of the larger
+outline, so the chip's routing to the block must be taken from ``views_l3/``.
