@@ -459,13 +459,15 @@ module waterbuck_mcp
     assign mask_weights[lane] = (stage[B1].mode == MODE_WEDGE) ? wedge_weights[lane] : chroma_weights[lane];
   end
 
+  // At three lanes nothing writes this datapath, so its blend takes no valid there and its
+  // range check is not armed on the unknown samples that the unread lanes hold.
   blend #(
     .LANES(PAIR_LANES)
   ) u_blend (
     .clk(blend_clk),
     .rst(core_rst),
-    .b1_valid(stage[B1].b),
-    .b2_valid(stage[B2].b),
+    .b1_valid((LANES == 3) ? 1'b0 : stage[B1].b),
+    .b2_valid((LANES == 3) ? 1'b0 : stage[B2].b),
     .p0(prediction0),
     .p1(prediction),
     .mode(stage[B1].mode),
