@@ -22,6 +22,13 @@ GROUPS = {
     "gate": "clock-gate enable",
 }
 PATH_COUNT = 5
+# The registers that close the two tap selects the plan names as at risk: H1 over the
+# reference segment (two segments at three lanes) and V1's window select. The patterns
+# hold at both levels, and the unread two-lane units of the derivative are not in its netlist.
+STAGES = {
+    "H1": "*g_hlane*.u_hfilter.*g_tap*.sample_q* *g_hlane*.u_hfilter.*g_tap*.coefficient_q*",
+    "V1": "*u_vwindow.*taps*",
+}
 
 # TIMING SESSION
 # The session times the layout as sign-off does: parasitics read before the constraints,
@@ -143,6 +150,27 @@ proc classify {start end} {
 }
 
 # Every query asks for more than five ends, because one of another group can come first.
+# The worst paths into one pipeline stage's registers, one for each end: into any of their
+# pins (the group STAGE) and into their functional D pins alone (STAGE.D).
+proc worst_into {section stage patterns} {
+  set cells [get_cells $patterns]
+  if {![llength $cells]} { error "no register of stage $stage matches $patterns" }
+  set d_pins [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+  if {![llength $d_pins]} { error "no D pin on the registers of stage $stage" }
+  set side [expr {$section eq "hold" ? "min" : "max"}]
+  foreach {group ends} [list $stage $cells $stage.D $d_pins] {
+    set kept {}
+    foreach path_end [find_timing_paths -path_delay $side -to $ends -group_path_count @COUNT@ -endpoint_path_count 1 -sort_by_slack] {
+      lappend kept [list [get_property $path_end slack] $path_end]
+    }
+    set described {}
+    foreach row [lrange [lsort -real -index 0 $kept] 0 @COUNT@-1] { lappend described [describe_path $section $group [lindex $row 1]] }
+    emit_paths $described
+    puts "FOUND $section $group [llength $described]"
+  }
+  puts "CELLS $stage [llength $cells]"
+}
+
 proc worst_of {section wanted query} {
   set kept {}
   foreach path_end [find_timing_paths {*}$query -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
@@ -170,6 +198,7 @@ if {"@ROLE@" eq "slow"} {
   worst_of setup in2reg [list -path_delay max -from [all_inputs -no_clocks]]
   worst_of setup reg2out [list -path_delay max -to [all_outputs]]
   worst_of setup gate [list -path_delay max -to $enables]
+  foreach {stage patterns} {@STAGES@} { worst_into setup $stage $patterns }
 
   # STALL PATH
   # From the stall flop to the enable of every root clock gate.
@@ -196,6 +225,7 @@ if {"@ROLE@" eq "slow"} {
   }
   emit_paths $described
   puts "FOUND hold all [llength $kept]"
+  foreach {stage patterns} {@STAGES@} { worst_into hold $stage $patterns }
 }
 
 puts "WORST max [ps [sta::worst_slack_cmd max]]"
@@ -219,6 +249,7 @@ def run_session(args, corner, role):
         "@ROOT@": os.path.abspath(args.root),
         "@SDC@": os.path.abspath(args.sdc),
         "@COUNT@": str(PATH_COUNT),
+        "@STAGES@": " ".join("{%s} {%s}" % (stage, patterns) for stage, patterns in args.stages.items()),
         "@STALL@": "{" + args.stall_flop + "}",
         "@ROOTS@": "{" + args.root_gates + "}",
     }
@@ -253,7 +284,7 @@ def run_session(args, corner, role):
 
 
 def parse_session(lines, corner):
-    session = {"paths": [], "found": {}, "worst": {}, "annotation": None, "gates": None}
+    session = {"paths": [], "found": {}, "worst": {}, "annotation": None, "gates": None, "cells": {}}
     for line in lines:
         word = line.split("\t")[0].split(" ")[0]
         if word == "PATH":
@@ -299,6 +330,9 @@ def parse_session(lines, corner):
             session["mean"] = value * 1e12 if value < 1e-6 else value
         elif word == "ANNOTATION":
             session["annotation"] = int(line.split()[2])
+        elif word == "CELLS":
+            _, stage, count = line.split()
+            session["cells"][stage] = int(count)
         elif word == "GATES":
             session["gates"] = [int(value) for value in line.split()[1:]]
     return session
@@ -392,10 +426,18 @@ def main():
     parser.add_argument("--root-gates", default="u_gate_*.u_icg", help="pattern below the prefix")
     parser.add_argument("--work", help="folder for the session logs; default BUILD/reports")
     parser.add_argument("--out", help="report file; default WORK/paths.rpt")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=PATTERNS",
+                        help="registers of a named stage, in place of the default of that name")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    args.stages = dict(STAGES)
+    for entry in args.stage:
+        name, _, patterns = entry.partition("=")
+        if name not in STAGES or not patterns:
+            sys.exit(f"--stage takes H1=PATTERNS or V1=PATTERNS, not {entry}")
+        args.stages[name] = patterns
     args.stall_flop = args.prefix + args.stall_flop
     args.root_gates = args.prefix + args.root_gates
     args.def_file = args.def_file or os.path.join(args.build, "6_final.def")
@@ -418,6 +460,11 @@ def main():
             problems.append(f"no setup path of the group {group}")
     if fast["found"].get(("hold", "all"), 0) < PATH_COUNT:
         problems.append("fewer than five hold paths")
+    for stage in STAGES:
+        for session, section in [(slow, "setup"), (fast, "hold")]:
+            for group in [stage, stage + ".D"]:
+                if not session["found"].get((section, group)):
+                    problems.append(f"no {section} path into the registers of {group}")
     for session, corner in [(slow, "SS"), (fast, "FF")]:
         if set(session["worst"]) != {"max", "min"} or session["annotation"] is None or not session["gates"]:
             problems.append(f"the session at {corner} left out a section")
@@ -441,8 +488,15 @@ def main():
         paths = [path for path in slow["paths"] if path["section"] == "setup" and path["group"] == group]
         found = slow["found"].get(("setup", group), 0)
         print_paths(f"setup at SS, {title} ({found} ends searched)", paths, setup_limit, out)
-    holds = [path for path in fast["paths"] if path["section"] == "hold"]
+    stage_groups = set(STAGES) | {stage + ".D" for stage in STAGES}
+    holds = [path for path in fast["paths"] if path["section"] == "hold" and path["group"] not in stage_groups]
     print_paths("hold at FF, every group", holds, hold_limit, out)
+    for stage in STAGES:
+        for session, section, corner, limit_of in [(slow, "setup", "SS", setup_limit), (fast, "hold", "FF", hold_limit)]:
+            count = session["cells"].get(stage, 0)
+            for group, pins in [(stage, "any pin"), (stage + ".D", "D pins")]:
+                paths = [path for path in session["paths"] if path["section"] == section and path["group"] == group]
+                print_paths(f"{section} at {corner}, into the {count} registers of {stage}, {pins}", paths, limit_of, out)
 
     out.append("stall path at SS, stall flop to root gate enables")
     out.append(f"  {'gate':28} {'slack':>7} {'launch':>7} {'capture':>7} {'ahead':>7} {'credit':>7} {'setup':>6} "
