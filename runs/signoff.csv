@@ -24,3 +24,35 @@ waterbuck_mcp,setup_slack_ns,0.033573
 waterbuck_mcp,synth_cells,29175
 waterbuck_mcp,timed_endpoints,58582
 waterbuck_mcp,wire_length_um,273772
+waterbuck_mcp_l3,bench_cycles,4043
+waterbuck_mcp_l3,bench_cycles_per_subblock,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_after_valid,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_high,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_low_1_of_3,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_low_2_of_4,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_low_3_of_4,328
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_random,572.8
+waterbuck_mcp_l3,bench_cycles_per_subblock_ready_toggle,246
+waterbuck_mcp_l3,bench_cycles_per_subblock_vstep2,406
+waterbuck_mcp_l3,bench_idle_end_ns,20066.1
+waterbuck_mcp_l3,bench_idle_start_ns,65.7
+waterbuck_mcp_l3,bench_lanes,3
+waterbuck_mcp_l3,bench_vstep2_end_ns,2377.4
+waterbuck_mcp_l3,bench_vstep2_start_ns,935.3
+waterbuck_mcp_l3,bench_workload_end_ns,2782.3
+waterbuck_mcp_l3,bench_workload_start_ns,1034.7
+waterbuck_mcp_l3,cell_area_um2,9262.79
+waterbuck_mcp_l3,core_area_um2,27395.8
+waterbuck_mcp_l3,cycles_per_subblock_at_2_lanes,369
+waterbuck_mcp_l3,cycles_per_subblock_vstep2_at_2_lanes,609
+waterbuck_mcp_l3,die_area_um2,28874.1
+waterbuck_mcp_l3,excepted_endpoints,192
+waterbuck_mcp_l3,exceptions,11
+waterbuck_mcp_l3,hold_slack_ns,0.006683
+waterbuck_mcp_l3,max_delays_ns,0.888
+waterbuck_mcp_l3,period_ns,0.888
+waterbuck_mcp_l3,power_mw,52.2141
+waterbuck_mcp_l3,setup_slack_ns,0.034111
+waterbuck_mcp_l3,synth_cells,43943
+waterbuck_mcp_l3,timed_endpoints,67152
+waterbuck_mcp_l3,wire_length_um,428774
