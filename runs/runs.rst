@@ -149,9 +149,20 @@ what followed.
      - 0 (router)
      - 52,048
      - 9,263
+   * - ``l3-r`` sign-off of ``l3-1``'s layout with ``--record``
+     - ``90db1d9``
+     - full sign-off with ``--record``
+     - +34.1 (sign-off)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 52,048
+     - 9,263
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
-``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units), ``syn-l3`` and ``l3-1`` (Three-lane derivative).
+``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units), ``syn-l3`` and ``l3-1`` (Three-lane derivative), ``l3-r`` (Four-state check at three lanes, and
+Recorded sign-off of the derivative).
 ``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
@@ -819,6 +830,19 @@ Worst paths (``make paths``, flow parasitics, setup at SS in ``func``, hold at F
 
 The tap select paths at risk, H1 over two segments and V1's 32-way window select, are not
 among the worst: the closest paths are the product trees of H2 and V2, as in release 1.0.
+``make paths`` of ``9b4375a`` on the same layout names them: the worst setup paths at SS and
+hold paths at FF into the 356 registers that close H1 (the three horizontal lanes' sample
+and coefficient registers) and the 384 that close V1 (the vertical window's tap registers)::
+
+    setup at SS into H1    +83.5  u_position.g_lane[2].phase_q[0] -> g_hlane[2] g_tap[4].coefficient_q[0]/D, 11 cells
+    setup at SS into V1    +82.4  u_pipe_ctrl.token_q[268] -> u_vwindow.g_lane[0].taps_q[0][1]/D, 11 cells
+    hold at FF into H1      +8.0  scan hop g_hlane[0] g_tap[2].coefficient_q[1] -> coefficient_q[4]/SI
+    hold at FF into H1, D  +60.1  u_position.g_lane[2].phase_q[3] -> g_hlane[2] g_tap[1].coefficient_q[2]/D
+    hold at FF into V1      +8.9  scan hop u_vwindow.g_lane[1].taps_q[2][8] -> taps_q[2][9]/SI
+    hold at FF into V1, D  +45.0  u_pipe_ctrl lanes_q[362] -> u_vwindow.g_lane[1].taps_q[7][5]/D, capture 37 ps late
+
+so at both stages hold is closest on the scan hops between neighbouring flops, and the
+functional paths have 45 ps or more.
 The stall path from the stall flop to the root gates has +250.5 ps at the blend gate (112 um
 of wire, 13.3 ps) and at least +278.8 ps at the others, against +212 ps on ``be-3``, so the
 larger outline costs the path nothing that matters.
@@ -838,8 +862,8 @@ workload at TT with the flow's SPEF, macros about 17.2 mW in the workload as an 
 standard-cell leakage at SS 1.10 mW idle), and the four-state check passed on the netlist
 but failed on the RTL: the range
 assertion on ``p0`` in ``blend`` fires in the four-state simulation of the 3-lane RTL, while
-every output stayed known after reset. The two-state benches do not fire it. It is not
-diagnosed and stands in ``signoff/pending``. The sign-off command's full run on this layout
+every output stayed known after reset. The two-state benches do not fire it. (Diagnosed
+below, under Four-state check at three lanes.) The sign-off command's full run on this layout
 ended in SIGNOFF FAIL with 29 checks passed, among them slack (36 of 36), corners, clocks,
 sdc, ir (1.55% or 10.8 mV on VDD, 1.31% on VSS), drc (59 of the die's 294 windows), lvs,
 gatesim (24 of 24), bench, coverage and mutants. Its figures include setup slack 34.1 ps,
@@ -849,3 +873,51 @@ hold 6.7 ps, power 52.2 mW and 428,770 um of wire. The one failure::
 
 A run with ``--record`` has not been made, and the item stands in ``signoff/pending``.
 
+
+Four-state check at three lanes
+-------------------------------
+
+The failing assertion sat in the two-lane blend, ``u_core.u_blend``, not in the three lanes'
+blends (``g_stream.g_lane[*].u_blend``). At three lanes the two-lane datapath stays in the RTL
+unread, so that release 1.0's netlist is unchanged, and nothing writes its window or its
+prediction registers; but its blend still took the stage tokens' valid, so in the
+four-state simulation it checked the range of ``p0`` on samples that were unknown from the
+start. A print of ``p0`` beside the assertion showed every bit unknown in lanes 0 and 1 of
+that blend from the first blended cycle on, and the first single-reference sub-block fired the
+check. Synthesis removes that blend at three lanes, so no port ever saw it.
+
+``90db1d9`` gives the two-lane blend a valid of 0 at three lanes. Both levels' synthesized
+netlists are byte for byte those of before (release 1.0's and run ``l3-1``'s, checked with
+``cmp``), so the layouts stay as they were. The four-state check on the RTL of ``90db1d9``
+and the netlist of ``l3-1`` then passed 18 of 18 items: every control output known after
+each reset, no assertion fired, 2,973 west words, 32 commands and 1,379 beats.
+
+Recorded sign-off of the derivative
+-----------------------------------
+
+``l3-r`` is ``make signoff LEVEL=waterbuck_mcp_l3 THREADS=4 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` in a clone of ``90db1d9`` whose build folder held ``l3-1``. Synthesis
+ran again on the changed RTL and gave the same netlist byte for byte, so no layout stage
+ran again and the views were found up to date. The sign-off command ran for 53 minutes and
+ended::
+
+    PASS  slack        36 of 36 items passed, 774 s
+    PASS  ir           2 of 2 items passed, 2495 s
+    PASS  gatesim      24 of 24 items passed, 2782 s
+    PASS  drc          3 of 3 items passed, 2847 s
+    PASS  mutants      2 of 2 items passed, 3162 s
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row waterbuck_mcp_l3:record: remove the row
+            note: 32 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL waterbuck_mcp_l3 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+with the same 29 checks passed as on ``l3-1`` and the same figures (setup slack 34.1 ps,
+hold 6.7 ps, 52.2 mW, 428,774 um of wire, 246 and 406 cycles per sub-block). The 32 figures
+are committed in ``runs/signoff.csv`` and the pending row is removed (``c896d54``). The own
+checks of the same target all passed: scan shift through the 16 chains, the four-state check
+(18 of 18), SLVT 14.22% and the idle ratio 7.19%, and the view check passed.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 13 of 13 steps on a fresh clone of
+``90db1d9`` in 43 minutes, beside ``l3-r`` on the same machine (32 minutes alone on
+``9957e73``).
