@@ -1359,7 +1359,9 @@ test, and keep this outline.
 The height is well above the 184.16 um that the two reference rows need, so the band
 between the rows grows from about 16 um to about 35 um. The stall flop at the east edge sits
 about 68 um from the root gates in place of 62 um, which adds about 2 ps to the 16 ps of
-wire measured on ``be-3``. The budget is measured again on the derivative's final layout.
+wire measured on ``be-3``. The budget is measured again on the derivative's final layout:
+on run ``l3-1`` the worst gate, the blend's, has +250.5 ps, with 112 um and 13.3 ps of wire
+from the stall flop (Waterbuck-MCP runs, Three-lane derivative).
 
 Every instance of the derivative lies below ``u_core``, so its settings give the patterns of
 the reference and mask buffers, the root gates and the synchronizers' first stages with that
