@@ -1,6 +1,13 @@
 name,figure,value
 waterbuck_mcp,bench_cycles,5995
 waterbuck_mcp,bench_cycles_per_subblock,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_after_valid,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_high,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_low_1_of_3,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_low_2_of_4,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_low_3_of_4,368
+waterbuck_mcp,bench_cycles_per_subblock_ready_random,813.2
+waterbuck_mcp,bench_cycles_per_subblock_ready_toggle,368
 waterbuck_mcp,bench_cycles_per_subblock_vstep2,608
 waterbuck_mcp,bench_idle_end_ns,20066.1
 waterbuck_mcp,bench_idle_start_ns,65.7
