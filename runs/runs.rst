@@ -159,10 +159,30 @@ what followed.
      - 0
      - 52,048
      - 9,263
+   * - ``rel-2`` release attempt, both levels, from a clean checkout
+     - ``2cfe2a7``
+     - GDS, views, full sign-off with ``--release``; release 1.0's record failed
+     - +33.6 (release 1.0)
+     - 0
+     - +8.3 (release 1.0)
+     - 0
+     - 0
+     - 36,388 (release 1.0)
+     - 6,940
+   * - ``rel-3`` release 2.0 from a clean checkout, both levels
+     - ``a0560af``
+     - GDS, views, full sign-off with ``--release``
+     - +33.6 (``waterbuck_mcp``), +34.1 (``waterbuck_mcp_l3``)
+     - 0
+     - +8.3, +6.7
+     - 0
+     - 0
+     - 36,388, 52,048
+     - 6,940, 9,263
 
 Records: ``syn-1`` and ``syn-2`` (Synthesis), ``pl-1`` and ``be-1`` (The hresetn crossing),
 ``be-2`` (First clean timing), ``lo-1`` to ``lo-3`` (Cell growth), ``be-3`` (Closure run), ``rel-1`` (Release 1.0), ``u3-1`` (Three-lane units), ``syn-l3`` and ``l3-1`` (Three-lane derivative), ``l3-r`` (Four-state check at three lanes, and
-Recorded sign-off of the derivative).
+Recorded sign-off of the derivative), ``rel-2`` and ``rel-3`` (Release 2.0).
 ``runs/signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command compares each run with.
 
@@ -921,3 +941,71 @@ checks of the same target all passed: scan shift through the 16 chains, the four
 CI (``.ci/run`` with an empty ``HOME``) passed 13 of 13 steps on a fresh clone of
 ``90db1d9`` in 43 minutes, beside ``l3-r`` on the same machine (32 minutes alone on
 ``9957e73``).
+
+Release 2.0
+-----------
+
+``rel-2`` was a fresh clone of ``2cfe2a7`` with an empty build folder, in which ``make
+signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` ran. Release 1.0's level rebuilt
+its layout and passed every check but its record::
+
+    FAIL  record       26 of 27 items passed, 0 s
+            fail listed: 7 figures are not in runs/signoff.csv (--record writes them): bench_cycles_per_subblock_ready_after_valid, ...
+    SIGNOFF FAIL waterbuck_mcp (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+The bench has printed a throughput figure for each of the seven ready patterns at both
+settings since the derivative's work (review row R14), and release 1.0's recorded figures
+were older than that. A run of the sign-off command with ``--only bench --record`` on
+release 1.0 added the seven figures (368 cycles per sub-block for each fixed pattern, 813.2
+for the random one) and left every earlier figure as it was (``a0560af``). ``rel-2`` was
+stopped during the derivative's level, since the commit to release had changed.
+
+``rel-3`` is a fresh clone of ``a0560af`` with an empty build folder and the same command,
+which takes both levels in turn: synthesis, the flow to GDS, the views, and the sign-off
+command with the release bars beside the view check, the clock report and the own checks.
+It took 68 minutes and exited 0; ``make views`` of each level afterwards found every view up
+to date. Both levels' synthesized netlists, final DEFs and final netlists equal, byte for
+byte (``cmp``), those of fresh builds of ``4fee693`` (release 1.0, the layout of ``be-3``) and
+of ``e017eab`` (the layout of ``l3-1``) made on the same machine; the GDS files differ only in
+their header's date. The sign-off command ended, for release 1.0::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1430 s
+    PASS  mutants      2 of 2 items passed, 1618 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF PASS waterbuck_mcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and for the derivative::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lvs          7 of 7 items passed, 273 s
+    PASS  slack        36 of 36 items passed, 655 s
+    PASS  ir           2 of 2 items passed, 885 s
+    PASS  drc          3 of 3 items passed, 1797 s
+    PASS  mutants      2 of 2 items passed, 2032 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF PASS waterbuck_mcp_l3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every other check passed. The derivative's figures are those of ``l3-r``: setup slack
++34.1 ps at SS (+155.7 at TT, +217.3 at FF), hold +19.8 ps at SS and +6.7 ps at FF in both
+modes, shift setup +1,904 ps at SS, IR drop 1.55% on VDD and 1.31% on VSS, 52.2 mW, 246 and
+406 cycles per sub-block. The own checks and the view check of the derivative's level, each as its target's name and
+the last line that it printed::
+
+    views: PASS
+    scan-shift: 17 passed, 0 failed
+    xcheck: 18 passed, 0 failed
+    slvt-share: PASS SLVT share 14.22% of 52048 cells, limit 28%
+    idle-ratio: PASS idle standard-cell power 7.19% of the workload's, limit 15%
+
+and release 1.0's gave its earlier figures (SLVT 8.59% of 36,388 cells, idle 10.30%).
+
+The derivative's DRC judges a sample of 59 of the die's 294 windows. ``--only drc`` with
+``--seed 2`` and with ``--seed 3``, on the fresh build of ``e017eab``, both passed, with
+markers only in the rules that stock blocks break (30,630 and 32,079 markers, against 32,790
+on the default draw). Windows that none of the three draws covered were not checked.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 13 of 13 steps on a fresh clone of
+``a0560af`` in 23 minutes, beside ``rel-3`` on the same machine, and also on ``2cfe2a7``.
