@@ -529,9 +529,9 @@ Three-lane derivative
 
 ``waterbuck_mcp_l3`` is the same design at ``LANES`` = 3, a second hard macro with the
 same ports, pin edges and layers, clocks, resets, port budgets, registers and supplies as
-release 1.0. Its views are committed in ``views_l3/``, cut from run ``l3-1``. It is not
-signed off yet (README, Three-lane derivative), so these figures are those of a layout that
-has not passed the record of its sign-off run.
+release 1.0. It is release 2.0, signed off with the release bars on the layout of run
+``l3-1``, which the release run rebuilt byte for byte. Its views are committed in
+``views_l3/``, cut from that layout.
 
 .. list-table::
    :header-rows: 1
