@@ -1007,5 +1007,13 @@ The derivative's DRC judges a sample of 59 of the die's 294 windows. ``--only dr
 markers only in the rules that stock blocks break (30,630 and 32,079 markers, against 32,790
 on the default draw). Windows that none of the three draws covered were not checked.
 
+The sign-off command's RTL check passed on both levels, but rests some compare points on
+20,000 random cycles rather than a proof: 20 of 32,262 for release 1.0 (``u_blend.out``) and
+30 of 36,699 for the derivative (``u_core.g_stream.g_lane[*].u_blend.out``). ``make equiv
+EQ_NETLIST=build/LEVEL/6_final.v`` on ``rel-3``'s builds proved each level's final netlist
+equal to the RTL (exit 0, ``EQUIVALENT``, under a minute each), with ``scan_en`` and
+``scan_mode`` held at 0, the scan outputs left out, registers not paired one to one, and
+glitches on clocks and resets not looked for.
+
 CI (``.ci/run`` with an empty ``HOME``) passed 13 of 13 steps on a fresh clone of
 ``a0560af`` in 23 minutes, beside ``rel-3`` on the same machine, and also on ``2cfe2a7``.
