@@ -1003,9 +1003,16 @@ the last line that it printed::
 and release 1.0's gave its earlier figures (SLVT 8.59% of 36,388 cells, idle 10.30%).
 
 The derivative's DRC judges a sample of 59 of the die's 294 windows. ``--only drc`` with
-``--seed 2`` and with ``--seed 3``, on the fresh build of ``e017eab``, both passed, with
-markers only in the rules that stock blocks break (30,630 and 32,079 markers, against 32,790
-on the default draw). Windows that none of the three draws covered were not checked.
+``--seed 2`` and ``--seed 3``, on the fresh build of ``e017eab``, and with ``--seed 4`` to
+``--seed 17``, on ``rel-3``'s build of the same layout, all passed, with markers only in the
+rules that stock blocks break (27,873 to 32,712 a draw, against 32,790 on the default draw).
+``scripts/drc_windows.py`` places each window that a draw cut on the die's grid of 14 by 21
+windows and counts them: the default draw and seeds 2 to 17 drew 211 distinct windows of
+294, the last draws adding two or three each. Of the 83 windows that no draw took, 42 lie
+over the SRAM macros, which the deck sees only as their LEF pins; of the other 41, 24 lie in the two
+rows along the south and north edges, 5 more in the column along the east edge, 7 in the
+columns on either side of the east reference macros and 5 elsewhere. They were not
+checked.
 
 The sign-off command's RTL check passed on both levels, but rests some compare points on
 20,000 random cycles rather than a proof: 20 of 32,262 for release 1.0 (``u_blend.out``) and

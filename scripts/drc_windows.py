@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Count the die windows that the sign-off command's DRC draws, over several draws.
+
+The sign-off command's DRC runs its deck on a sample of the die's windows, and --seed
+draws another sample. This report locates each window that a run cut (its windowN.gds in
+the run's drc folder) and counts the distinct windows that the given runs drew together,
+with a map of the die. It judges no rule and reads no marker: the verdicts are the
+command's own.
+
+A window's GDS holds the die's boundary and the shapes of the window and its halo, but
+rails and straps that cross the window run on beyond it, and cells are kept whole. Each
+window is therefore placed, in each direction, by the centre of the widest extent of any
+of its metal and via layers (ASAP7's M1 to M9 and V1 to V8) that fits one window and a
+third: the wires that the cut clipped.
+
+    python3 scripts/drc_windows.py --def build/LEVEL/6_final.def --windows 294 \\
+        build/signoff_full/drc build/drc_seed2/drc ...
+
+Run with KLayout's Python module ($PYTHON_EXE). It fails when a folder holds no window,
+when the die's size can't be read, when no grid of square-like windows matches the count,
+or when a window can't be placed.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# GDS layer numbers of ASAP7's M1 to M9 and V1 to V8.
+ROUTING_LAYERS = {19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
+
+
+def die_size(def_path):
+    with open(def_path) as file:
+        text = file.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not area:
+        raise SystemExit(f"FAIL no UNITS or DIEAREA in {def_path}")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(v) for v in area.groups())
+    return (x1 - x0) / scale, (y1 - y0) / scale
+
+
+def grid(count, width, height):
+    # The grid whose windows come nearest to square.
+    best = None
+    for nx in range(1, count + 1):
+        if count % nx:
+            continue
+        ny = count // nx
+        ratio = (width / nx) / (height / ny)
+        score = abs(ratio - 1.0)
+        if best is None or score < best[0]:
+            best = (score, nx, ny)
+    if best is None or best[0] > 0.25:
+        raise SystemExit(f"FAIL no grid of near-square windows gives {count} windows")
+    return best[1], best[2]
+
+
+def place(path, step_x, step_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    best_x = best_y = None
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in ROUTING_LAYERS:
+            continue
+        box = top.dbbox_per_layer(index)
+        if box.empty():
+            continue
+        if box.width() <= 1.3 * step_x and (best_x is None or box.width() > best_x.width()):
+            best_x = box
+        if box.height() <= 1.3 * step_y and (best_y is None or box.height() > best_y.height()):
+            best_y = box
+    if best_x is None or best_y is None:
+        raise SystemExit(f"FAIL can't place window {path}: no metal layer fits one window")
+    return (best_x.left + best_x.right) / 2, (best_y.bottom + best_y.top) / 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--windows", type=int, required=True, help="the die's window count")
+    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_path)
+    nx, ny = grid(args.windows, width, height)
+    step_x, step_y = width / nx, height / ny
+    print(f"die {width:.2f} x {height:.2f} um: {nx} x {ny} windows of {step_x:.2f} x {step_y:.2f} um")
+
+    drawn = set()
+    for folder in args.folders:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            raise SystemExit(f"FAIL no window in {folder}")
+        cells = set()
+        for path in paths:
+            x, y = place(path, step_x, step_y)
+            cell = (min(int(x / step_x), nx - 1), min(int(y / step_y), ny - 1))
+            cells.add(cell)
+        if len(cells) != len(paths):
+            raise SystemExit(f"FAIL {folder}: {len(paths)} windows fall on {len(cells)} grid places")
+        new = len(cells - drawn)
+        drawn |= cells
+        print(f"{folder}: {len(paths)} windows, {new} not drawn before, {len(drawn)} in all")
+
+    print("map, north up ('#' drawn, '.' not drawn):")
+    for y in range(ny - 1, -1, -1):
+        print("  " + "".join("#" if (x, y) in drawn else "." for x in range(nx)))
+    print(f"FIGURE drc_windows_drawn {len(drawn)} of {args.windows}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
