@@ -1014,6 +1014,15 @@ rows along the south and north edges, 5 more in the column along the east edge, 
 columns on either side of the east reference macros and 5 elsewhere. They were not
 checked.
 
+Release 1.0's DRC judges 52 of its die's 260 windows a draw. Its default draw in ``rel-3``
+and ``--only drc`` with ``--seed 2`` to ``--seed 15`` on ``rel-3``'s build (the layout of
+``be-3``) all passed, with markers only in the rules that stock blocks break (24,542 to
+26,858 a draw, against 25,351 on the default draw). On the grid of 13 by 20 windows they
+drew 171 distinct windows of 260, the last draws adding two or three each. Of the 89 that
+no draw took, 50 lie over the SRAM macros, 18 in the two rows along the south and north
+edges, 3 more along the east edge and 18 elsewhere, most of them in the columns on either
+side of the east reference macros. They were not checked.
+
 The sign-off command's RTL check passed on both levels, but rests some compare points on
 20,000 random cycles rather than a proof: 20 of 32,262 for release 1.0 (``u_blend.out``) and
 30 of 36,699 for the derivative (``u_core.g_stream.g_lane[*].u_blend.out``). ``make equiv

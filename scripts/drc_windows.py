@@ -9,9 +9,9 @@ command's own.
 
 A window's GDS holds the die's boundary and the shapes of the window and its halo, but
 rails and straps that cross the window run on beyond it, and cells are kept whole. Each
-window is therefore placed, in each direction, by the centre of the widest extent of any
-of its metal and via layers (ASAP7's M1 to M9 and V1 to V8) that fits one window and a
-third: the wires that the cut clipped.
+window is therefore placed, in each direction, by the median of the centres of those of
+its metal and via layers (ASAP7's M1 to M9 and V1 to V8) whose extent fits one window and a
+third, most of which are the wires that the cut clipped.
 
     python3 scripts/drc_windows.py --def build/LEVEL/6_final.def --windows 294 \\
         build/signoff_full/drc build/drc_seed2/drc ...
@@ -65,20 +65,20 @@ def place(path, step_x, step_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    best_x = best_y = None
+    xs, ys = [], []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer not in ROUTING_LAYERS:
             continue
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        if box.width() <= 1.3 * step_x and (best_x is None or box.width() > best_x.width()):
-            best_x = box
-        if box.height() <= 1.3 * step_y and (best_y is None or box.height() > best_y.height()):
-            best_y = box
-    if best_x is None or best_y is None:
+        if box.width() <= 1.3 * step_x:
+            xs.append((box.left + box.right) / 2)
+        if box.height() <= 1.3 * step_y:
+            ys.append((box.bottom + box.top) / 2)
+    if not xs or not ys:
         raise SystemExit(f"FAIL can't place window {path}: no metal layer fits one window")
-    return (best_x.left + best_x.right) / 2, (best_y.bottom + best_y.top) / 2
+    return sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]
 
 
 def main():
