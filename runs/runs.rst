@@ -1032,4 +1032,5 @@ equal to the RTL (exit 0, ``EQUIVALENT``, under a minute each), with ``scan_en``
 glitches on clocks and resets not looked for.
 
 CI (``.ci/run`` with an empty ``HOME``) passed 13 of 13 steps on a fresh clone of
-``a0560af`` in 23 minutes, beside ``rel-3`` on the same machine, and also on ``2cfe2a7``.
+``a0560af`` in 23 minutes, beside ``rel-3`` on the same machine, and also on ``2cfe2a7``
+and, alone, on ``f8c8ba9`` (26 minutes), the last commit of code or scripts after it.
