@@ -94,4 +94,9 @@ value = "bench_cycles_per_subblock_vstep2 * bench_lanes / 2"
 max = 620
 
 # OUTLINE
-# Fixed at the three-lane RTL freeze, from 54% utilization of its scan-inserted netlist.
+# Fixed at the three-lane RTL freeze, from 54% utilization of its scan-inserted netlist:
+# die 139.428 x 207.09 um (core 135.108 x 202.77 um).
+[[goal]]
+figure = "die_area_um2"
+min = 28864
+max = 28884
