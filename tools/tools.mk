@@ -78,7 +78,15 @@ $(eval $(call layout_stage,gpl,global_place,$(BUILD)/2_scan.odb,3_gpl))
 $(eval $(call layout_stage,place,place,$(BUILD)/3_gpl.odb,3_place))
 $(eval $(call layout_stage,cts,cts,$(BUILD)/3_place.odb,4_cts))
 $(eval $(call layout_stage,route,route,$(BUILD)/4_cts.odb,5_route))
+# A level whose settings give RECOVER_SETUP_MARGIN recovers threshold voltage on the routed
+# database before the finish.
+RECOVER_STAGE := $(if $(LEVEL_SETTINGS),$(shell grep -qs '^RECOVER_SETUP_MARGIN' $(LEVEL_SETTINGS) && echo yes))
+ifeq ($(RECOVER_STAGE),yes)
+$(eval $(call layout_stage,recover,recover,$(BUILD)/5_route.odb,5_recover))
+$(eval $(call layout_stage,final,finish,$(BUILD)/5_recover.odb,6_final))
+else
 $(eval $(call layout_stage,final,finish,$(BUILD)/5_route.odb,6_final))
+endif
 
 # The global placement also writes its netlist, for the equivalence check.
 $(BUILD)/3_gpl.v: $(BUILD)/3_gpl.odb
