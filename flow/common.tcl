@@ -18,6 +18,10 @@ foreach path $settings_files {
 }
 
 set build $::env(BUILD)
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+}
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 

@@ -13,3 +13,33 @@ ROOT_GATES = u_core.u_gate_*
 
 # SCAN
 SYNC_FIRST_STAGE = u_core.*.meta*
+
+# PINS
+NORTH_PIN_SPREAD = 1
+
+# SPARE CELLS
+# About 1% of the placed cells, on a grid of 8 x 8 points with those near the macros dropped.
+# The first list fills a cluster's lower row after its tie cell, the second the row above.
+SPARE_GRID = 8 8
+SPARE_MACRO_CLEARANCE = 4.0
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R, BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R AOI22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+
+# PORT HOLD DELAYS
+# Hold delays for the stored input ports go in ahead of their fan-out, a cell a round,
+# aimed 3 ps past the repair's own margin so that routing leaves them met. The first round
+# takes a delay cell of about 50 ps at SS, about what a port bit needs, and later rounds
+# a smaller one. The repair's list of cells leaves the delay cells out.
+PORT_HOLD_PORTS = ref_* cmd_* mask_*
+PORT_HOLD_MARGIN = 6
+PORT_HOLD_ROUNDS = 4
+PORT_HOLD_SETUP_GUARD = 100
+PORT_HOLD_CELLS = HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+
+# REPAIR
+# The threshold recovery after routing gives back what the repair spends beyond need, so the
+# repair aims 25 ps past the constraints, and hold repair pads only the ends that miss.
+SETUP_MARGIN = 25
+HOLD_REPAIR_ARGS = -hold_missed_only
+# Hold repair aims 5 ps past the constraints, not 3, because it pads no end that meets that.
+HOLD_MARGIN = 5

@@ -169,8 +169,11 @@ read_modes 1
 estimate_parasitics -placement
 report_scenes tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[info exists ::env(PORT_HOLD_PORTS)]} {
+  source $flow_dir/port_hold.tcl
+}
 report_hold_misses cts $::env(HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_args
 detailed_placement
 check_placement
 

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/5_route.odb
+# A level with threshold recovery finishes the recovered database.
+if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
+  read_db $build/5_recover.odb
+} else {
+  read_db $build/5_route.odb
+}
 source $flow_dir/scenes.tcl
 read_modes 1
 source $platform/setRC.tcl

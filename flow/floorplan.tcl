@@ -168,8 +168,11 @@ set south_pins [get_ports {clk rst_n hclk hresetn hsel haddr* htrans* hwrite hsi
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 set cmd_start [expr {$core_x0 + $::env(CMD_PIN_START) * $core_width}]
 set mask_start [expr {$mask_x - $::env(MASK_PIN_LEAD)}]
-set_io_pin_constraint -pin_names [get_ports cmd_*] -region top:$cmd_start-$mask_start
-set_io_pin_constraint -pin_names [get_ports mask_*] -region top:$mask_start-[expr {$core_x1 - 0.5}]
+set mask_end [expr {$core_x1 - 0.5}]
+if {![info exists ::env(NORTH_PIN_SPREAD)]} {
+  set_io_pin_constraint -pin_names [get_ports cmd_*] -region top:$cmd_start-$mask_start
+  set_io_pin_constraint -pin_names [get_ports mask_*] -region top:$mask_start-$mask_end
+}
 
 suppress_message PPL 70
 
@@ -211,6 +214,26 @@ foreach name $pred_ports {
   place_pin -pin_name $name -layer $layer -location "$die_x1 [expr {$pred_start + ($index + 0.5) * $pitch}]" \
     -force_to_die_boundary
   incr index
+}
+
+# Where NORTH_PIN_SPREAD is set, the command and mask ports are spread over their stretches
+# of the north edge in the same way, alternating M5 and M7, in place of the regions above.
+if {[info exists ::env(NORTH_PIN_SPREAD)]} {
+  foreach {group low high} [list cmd $cmd_start $mask_start mask $mask_start $mask_end] {
+    set names {}
+    foreach port [get_ports ${group}_data*] {
+      lappend names [get_name $port]
+    }
+    set ports [concat ${group}_valid ${group}_ready [lsort -dictionary $names]]
+    set pitch [expr {($high - $low) / [llength $ports]}]
+    set index 0
+    foreach name $ports {
+      set layer [lindex $::env(PIN_VER_LAYERS) [expr {$index % 2}]]
+      place_pin -pin_name $name -layer $layer -location "[expr {$low + ($index + 0.5) * $pitch}] $die_y1" \
+        -force_to_die_boundary
+      incr index
+    }
+  }
 }
 
 place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 2

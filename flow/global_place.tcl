@@ -15,6 +15,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source $flow_dir/stitch.tcl
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_GRID)]} {
+  source $flow_dir/spares.tcl
+}
+
 # PLACEMENT WITH THE CHAINS
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 

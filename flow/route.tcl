@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 report_hold_misses global_route $::env(HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_args
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

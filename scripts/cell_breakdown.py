@@ -124,6 +124,10 @@ def kind_of(name, master, synthesized):
         return "clock tree buffer"
     if name.startswith("hold"):
         return "hold buffer"
+    if name.startswith("port_hold"):
+        return "hold delay of a port bit"
+    if name.startswith("spare_"):
+        return "spare cell"
     if name.startswith(("rebuffer", "split", "wire", "max_cap", "max_length", "buffer", "load_slew")):
         return "repair buffer"
     if name.startswith("remap"):

@@ -64,7 +64,7 @@ def read_def(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         text = handle.read()
-    design = {"rows": [], "components": {}, "pins": {}, "special_layers": set(), "signal_layers": set()}
+    design = {"rows": [], "components": {}, "status": {}, "pins": {}, "special_layers": set(), "signal_layers": set()}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     scale = design["units"]
@@ -82,6 +82,7 @@ def read_def(path):
             name = match.group(1).replace("\\", "")
             design["components"][name] = (match.group(2), int(match.group(4)) / scale,
                                           int(match.group(5)) / scale, match.group(6))
+            design["status"][name] = "+ " + match.group(3)
         elif entry.strip().startswith("-"):
             words = entry.split()
             design["components"][words[1].replace("\\", "")] = (words[2], None, None, None)
@@ -344,12 +345,58 @@ def main():
         cmd_start = core[0] + float(settings["CMD_PIN_START"]) * (core[2] - core[0])
         span_check("cmd_*", "cmd_", 0, cmd_start, mask_start, 0.0)
         span_check("mask_*", "mask_", 0, mask_start, core[2], 0.0)
+
+    # PIN PITCH
+    # A port spread over its stretch has its pins at a regular pitch: no gap between
+    # neighbours is under half or over one and a half times the mean.
+    def pitch_check(label, prefix, axis):
+        places = sorted(pin[1][axis] for name, pin in signal_pins.items() if name.startswith(prefix) and pin[1])
+        gaps = [b - a for a, b in zip(places, places[1:])]
+        if len(gaps) < 2:
+            results.check(f"{label} pitch", False, f"{len(places)} placed {prefix}* pins")
+            return
+        mean = (places[-1] - places[0]) / len(gaps)
+        results.check(f"{label} pitch", 0.5 * mean <= min(gaps) and max(gaps) <= 1.5 * mean,
+                      f"gaps {min(gaps):.3f} to {max(gaps):.3f} um, mean {mean:.3f} um")
+
+    pitch_check("ref_*", "ref_", 1)
+    pitch_check("pred_*", "pred_", 1)
+    if settings.get("NORTH_PIN_SPREAD") and mask_name is not None:
+        span_check("cmd_* spread", "cmd_", 0, cmd_start, mask_start, fill)
+        span_check("mask_* spread", "mask_", 0, mask_start, core[2], fill)
+        pitch_check("cmd_*", "cmd_", 0)
+        pitch_check("mask_*", "mask_", 0)
+    elif settings.get("NORTH_PIN_SPREAD"):
+        results.check("cmd_* and mask_* spread", False, "no mask buffer to start the stretches from")
     clk = signal_pins.get("clk")
     if clk and clk[1]:
         results.check("clk at the middle", abs(clk[1][0] - (die_x0 + die_x1) / 2) <= 2.0,
                       f"clk at x {clk[1][0]:.2f} of {die_x1 - die_x0:.2f}")
     else:
         results.check("clk at the middle", False, "no placed clk pin")
+
+    # SPARE CELLS
+    # Clusters named spare_ROW_COLUMN_*, each with its tie cell and two scan flops, fixed in
+    # place, and about 1% of the placed cells together.
+    if settings.get("SPARE_GRID"):
+        spares = {name: item for name, item in components.items() if name.startswith("spare_")}
+        cells = sum(1 for item in components.values()
+                    if item[0] in sizes and not item[0].startswith(("TAPCELL", "FILLER", "fakeram")))
+        clusters = {}
+        for name, item in spares.items():
+            match = re.match(r"spare_(\d+)_(\d+)_", name)
+            key = (int(match.group(1)), int(match.group(2))) if match else None
+            clusters.setdefault(key, []).append(item)
+        share = 100.0 * len(spares) / max(cells, 1)
+        complete = [key for key, items in clusters.items() if key is not None and
+                    sum(1 for item in items if item[0].startswith("SDF")) == 2 and
+                    sum(1 for item in items if item[0].startswith("TIELO")) == 1]
+        loose = [name for name, item in spares.items() if item[3] is None or
+                 not re.search(r"\+ FIXED", placed["status"].get(name, ""))]
+        results.check("spare cells", 0.7 <= share <= 1.5 and len(complete) == len(clusters) and not loose,
+                      f"{len(spares)} spare cells ({share:.2f}% of {cells} cells) in {len(clusters)} clusters, "
+                      f"{len(clusters) - len(complete)} without two scan flops and a tie cell, "
+                      f"{len(loose)} not fixed")
 
     # ROUTING LAYERS
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
@@ -379,7 +426,9 @@ def main():
         results.check("chain count", len(chains) == expected, f"{len(chains)} chains, {expected} expected")
         results.check("chain balance", bool(lengths) and max(lengths) - min(lengths) <= 1,
                       f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
-        flops = {name for name, item in components.items() if item[0].startswith("SDF")}
+        # Spare flops join a chain only when a fix takes them.
+        flops = {name for name, item in components.items()
+                 if item[0].startswith("SDF") and not name.startswith("spare_")}
         plain = sorted(name for name, item in components.items() if item[0].startswith("DFF"))
         listed = [element[0] for chain in chains for element in chain["elements"] if element[2] == "flop"]
         missing = flops - set(listed)
