@@ -18,6 +18,7 @@ MIN_ANNOTATED_PCT = 95.0
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 THRESHOLDS = ("LVT", "SLVT", "RVT")
 MACROS = ("fakeram_256x128", "fakeram7_256x32")
+READ_DATA = "rd_out"
 LEAKAGE_CORNER = ("SS", 0.63, 100.0)  # thermal budget
 
 WRAPPER = """`timescale 1ns/1ps
@@ -57,8 +58,7 @@ source $platform/setRC.tcl
 {parasitics}
 
 # Nets of the clock tree above the gates take the clock's activity from the constraints.
-# The SAIF reader gives the SRAM read-data pins none, so nets without activity are
-# listed by the cell that drives them.
+# Nets without activity are listed by the cell that drives them.
 proc count_nets {{}} {{
   array set origins {{simulated 0 clock 0 none 0 undriven 0}}
   array set cells {{}}
@@ -96,6 +96,44 @@ proc count_nets {{}} {{
   }}
 }}
 
+# SRAM read data
+proc read_data_pins {{}} {{
+  set pins {{}}
+  foreach macro {{{macros}}} {{
+    foreach cell [get_cells -quiet * -filter "ref_name == $macro"] {{
+      lappend pins {{*}}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }}
+  }}
+  return $pins
+}}
+
+proc count_read_data {{}} {{
+  set annotated 0
+  set pins [read_data_pins]
+  foreach pin $pins {{
+    if {{[lindex [get_property $pin activity] 2] eq "saif"}} {{
+      incr annotated
+    }}
+  }}
+  puts "READ DATA pins [llength $pins] saif $annotated"
+}}
+
+# The read-data power is the difference to a second report in which every pin on the
+# read-data nets, the macro outputs and their loads, has no activity.
+proc report_without_read_data {{}} {{
+  set pins {{}}
+  foreach pin [read_data_pins] {{
+    lappend pins $pin
+    set net [get_nets -quiet -of_objects $pin]
+    if {{[llength $net]}} {{
+      lappend pins {{*}}[get_pins -quiet -of_objects $net -filter "direction == input"]
+    }}
+  }}
+  set_power_activity -pins $pins -density 0 -duty 0
+  puts "WITHOUT READ DATA"
+  report_power -digits 6
+}}
+
 {runs}
 """
 
@@ -104,6 +142,7 @@ read_saif -scope power_top/tb/dut {saif}
 report_activity_annotation
 {nets}
 report_power -digits 6
+{apart}
 puts "POWER END {name}"
 """
 
@@ -166,6 +205,30 @@ def window_saif(source, target, start_ns, end_ns):
             writer.write(line)
 
 
+def read_data_view(source, target, macro):
+    # The power analysis reaches a cell output only from a register or a function, and
+    # the macro view has neither for its read data, so the activity that the SAIF gives
+    # those pins is dropped. The copy makes the read data the output of a register bank
+    # clocked by clk. Its next state is never evaluated, because the run checks that every
+    # read-data pin is annotated, and the timing and power tables are left as they are.
+    text = source.read_text()
+    cell = list(re.finditer(rf"^\s*cell\s*\(\s*{macro}\s*\)\s*\{{", text, re.M))
+    bus = list(re.finditer(rf"^\s*bus\s*\(\s*{READ_DATA}\s*\)\s*\{{", text, re.M))
+    width = re.findall(r"^\s*word_width\s*:\s*(\d+)\s*;", text, re.M)
+    directions = re.findall(r"^\s*direction\s*:\s*output\s*;", text, re.M)
+    if len(cell) != 1 or len(bus) != 1 or len(width) != 1 or len(directions) != 1:
+        return f"{source} has not one cell {macro} with one output bus {READ_DATA} and one word width"
+    first_direction = re.search(r"direction\s*:\s*(\w+)\s*;", text[bus[0].end():])
+    if not first_direction or first_direction.group(1) != "output":
+        return f"{READ_DATA} of {source} is not the output bus"
+    register = (f"\n    ff_bank (IQ, IQN, {width[0]}) {{\n        clocked_on : \"clk\";\n"
+                f"        next_state : \"wd_in\";\n    }}")
+    function = "\n        function : \"IQ\";"
+    target.write_text(text[:cell[0].end()] + register + text[cell[0].end():bus[0].end()] + function
+                      + text[bus[0].end():])
+    return None
+
+
 def corner_libraries(platform, corner):
     libraries = []
     for vt in THRESHOLDS:
@@ -195,8 +258,11 @@ def parse_power(text, name, with_nets):
     if not block:
         return None, [f"no report of the {name} run"]
     groups = {}
+    without_read_data = {}
+    table = groups
     annotation = {}
     nets = None
+    read_data = None
     without_activity = {}
     unparsed = []
     for raw in block.group(1).splitlines():
@@ -205,7 +271,16 @@ def parse_power(text, name, with_nets):
             continue
         match = GROUP_ROW.match(line)
         if match:
-            groups[match.group(1)] = dict(zip(COLUMNS, (float(value) * 1e3 for value in match.groups()[1:5])))
+            if match.group(1) in table:
+                unparsed.append(line)
+            table[match.group(1)] = dict(zip(COLUMNS, (float(value) * 1e3 for value in match.groups()[1:5])))
+            continue
+        if line == "WITHOUT READ DATA" and table is groups:
+            table = without_read_data
+            continue
+        match = re.match(r"^READ DATA pins (\d+) saif (\d+)$", line)
+        if match:
+            read_data = dict(zip(("pins", "saif"), map(int, match.groups())))
             continue
         match = re.match(r"^Annotated (\d+) pin activities\.$", line)
         if match:
@@ -228,11 +303,16 @@ def parse_power(text, name, with_nets):
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
         if group not in groups:
             problems.append(f"no {group} row in the {name} report")
+        if with_nets and group not in without_read_data:
+            problems.append(f"no {group} row in the {name} report without read data")
     if not {"read", "saif", "unannotated"} <= annotation.keys():
         problems.append(f"no activity annotation in the {name} report")
     if with_nets and nets is None:
         problems.append(f"no net count in the {name} report")
-    return {"groups": groups, "annotation": annotation, "nets": nets, "none_by_cell": without_activity}, problems
+    if with_nets and read_data is None:
+        problems.append(f"no read-data pin count in the {name} report")
+    return {"groups": groups, "without_read_data": without_read_data, "annotation": annotation, "nets": nets,
+            "read_data": read_data, "none_by_cell": without_activity}, problems
 
 
 def standard_cells(groups):
@@ -308,6 +388,13 @@ def main():
         if not path.is_file():
             stop(f"macro library {path} is missing")
     macro_conditions = {library_conditions(path) for path in macro_libraries}
+    macro_views = []
+    for macro, path in zip(MACROS, macro_libraries):
+        view = work / path.name
+        problem = read_data_view(path, view, macro)
+        if problem:
+            stop(problem)
+        macro_views.append(view)
 
     # NETLIST SIMULATION BUILD
     # The build takes minutes at this size, so it is kept while its inputs are unchanged.
@@ -407,9 +494,11 @@ def main():
         script = work / f"power_{corner}.tcl"
         script.write_text(POWER_TCL.format(
             platform=args.platform.resolve(), def_file=args.def_file.resolve(), sdc=args.sdc.resolve(),
-            libraries=" ".join(str(path.resolve()) for path in corners[corner]["libraries"] + macro_libraries),
-            parasitics=parasitics if power_corner else "",
-            runs="".join(RUN_TCL.format(name=name, saif=saifs[name], nets="count_nets" if power_corner else "")
+            libraries=" ".join(str(path.resolve()) for path in corners[corner]["libraries"] + macro_views),
+            parasitics=parasitics if power_corner else "", macros=" ".join(MACROS),
+            runs="".join(RUN_TCL.format(name=name, saif=saifs[name],
+                                        nets="count_nets\ncount_read_data" if power_corner else "",
+                                        apart="report_without_read_data" if power_corner else "")
                          for name in RUNS)))
         threads = max(1, args.threads - 1) if power_corner else 1
         commands.append((["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", str(script)],
@@ -456,6 +545,9 @@ def main():
              f"{nets['clock']} of them from the clock definition; none on {nets['none']} nets driven by "
              f"{without or 'no cell'}, {nets['undriven']} undriven")
         figures[name] = {"window_ns": list(windows[name]), "nets_annotated_pct": round(net_share, 2)}
+        read_data = result["read_data"]
+        item(read_data["pins"] > 0 and read_data["saif"] == read_data["pins"],
+             f"{name}: SRAM read data annotated from the SAIF on {read_data['saif']} of {read_data['pins']} pins")
     if failed > failed_before:
         stop("activity incomplete, so no power figures are given")
 
@@ -467,6 +559,11 @@ def main():
         cells = standard_cells(power)
         figures[name].update({f"cell_{column}_mw": round(cells[column], 4) for column in COLUMNS})
         figures[name]["macro_mw"] = round(power["Macro"]["total"], 4)
+        without = reports[args.corner, name]["without_read_data"]
+        cells_without = standard_cells(without)
+        for column in ("internal", "switching"):
+            figures[name][f"read_data_macro_{column}_mw"] = round(power["Macro"][column] - without["Macro"][column], 4)
+        figures[name]["read_data_cell_mw"] = round(cells["total"] - cells_without["total"], 4)
         figures[name]["cell_leakage_ss_mw"] = round(standard_cells(leakage)["leakage"], 4)
         figures[name]["macro_leakage_ss_mw"] = round(leakage["Macro"]["leakage"], 4)
         print(f"FIGURE {name}_cell_power_mw {cells['total']:.4f}")
@@ -476,11 +573,7 @@ def main():
     print(f"\npower at {args.corner} ({power_voltage:g} V, {power_temperature:g} C), "
           f"leakage at {LEAKAGE_CORNER[0]} ({voltage:g} V, {temperature:g} C)")
     print(f"macros from their typical view ({macro_text}) at both corners, so their figures are estimates")
-    unannotated_macros = sorted({cell for name in RUNS for cell in reports[args.corner, name]["none_by_cell"]
-                                 if cell in MACROS})
-    if unannotated_macros:
-        print(f"the read data of {', '.join(unannotated_macros)} has no activity, so its switching is left out "
-              "of the macro figure")
+    print("the read-data rows give the part of the standard-cell and macro figures that the SRAM read data causes")
     print()
     rows = (
         ("window (ns)", lambda f: f"{f['window_ns'][0]:.1f} to {f['window_ns'][1]:.1f}"),
@@ -490,6 +583,9 @@ def main():
         ("standard cells, leakage (mW)", lambda f: f"{f['cell_leakage_mw']:.3f}"),
         ("standard cells, total (mW)", lambda f: f"{f['cell_total_mw']:.3f}"),
         ("macros, estimate (mW)", lambda f: f"{f['macro_mw']:.3f}"),
+        ("read data, macro internal (mW)", lambda f: f"{f['read_data_macro_internal_mw']:.3f}"),
+        ("read data, macro switching (mW)", lambda f: f"{f['read_data_macro_switching_mw']:.3f}"),
+        ("read data, standard cells (mW)", lambda f: f"{f['read_data_cell_mw']:.3f}"),
         (f"standard-cell leakage at {LEAKAGE_CORNER[0]} (mW)", lambda f: f"{f['cell_leakage_ss_mw']:.3f}"),
         (f"macro leakage at {LEAKAGE_CORNER[0]}, estimate (mW)", lambda f: f"{f['macro_leakage_ss_mw']:.3f}"),
     )
