@@ -42,7 +42,7 @@ endif
 
 .PHONY: help
 help:
-	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv early views views-check views-commit own-checks random-start power paths leakage lane-size ci signoff"
+	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv mutant-proof early views views-check views-commit own-checks random-start power paths leakage lane-size ci signoff"
 	@echo "levels: $(LEVELS) (LEVEL=NAME, default waterbuck_mcp); make signoff without LEVEL signs off each"
 
 # VECTORS AND RTL
@@ -59,6 +59,7 @@ bench:
 
 # FLOW
 include tools/tools.mk
+include tools/mutant_proof.mk
 
 # PLACED DESIGN CHECKS
 # Constraints matched and complete in both modes, legal macros and connected supplies,

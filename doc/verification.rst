@@ -226,11 +226,47 @@ Surviving mutants at three lanes
 --------------------------------
 
 The sign-off command's mutants pass at 3 lanes, with two survivors in control logic. We
-answer a survivor with a better test and never change the design to remove one, but no
-input at the ports makes either of these change an output. With each applied by hand, all
-twelve runs still pass at 3 lanes, and the first also passes at 2 lanes, where the draw has
-not picked it. Neither is proved on the whole design, because the sign-off command's proof
-does not decide them within its time.
+answer a survivor with a better test and never change the design to remove one. With each
+applied by hand, all twelve runs still pass at 3 lanes, and the first also passes at 2
+lanes, where the draw has not picked it. The sign-off command's proof does not decide
+either, so ``make mutant-proof`` proves them on the whole three-lane design.
+
+It applies each mutant as a patch from ``tests/cases/mutants`` to a copy of the RTL and
+compares that copy's three-lane top with the RTL's. The claim is that both designs, started
+in one state after a reset, agree at every output port and every SRAM pin in every later
+cycle, for every input sequence, later resets of either domain included, with ``scan_en``
+and ``scan_mode`` at 0. The equivalence checker leaves both undecided within 900 s, because
+a register of the mutant differs from its partner in states that no port shows. The open
+tools then prove the reason in the table below as a lemma about the RTL from reset, show
+that runs from reset reach the lemma's premises, and prove by induction over cycles that,
+under the lemma, the mutant's outputs, SRAM pins and next state equal the RTL's. Without the
+lemma the induction step fails for both. A patch that drops the AHB wait state fails the
+target with a difference at ``hreadyout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - lemma
+     - result
+   * - ``h1_valid`` of horizontal lane 2 stuck at 1
+     - Every lane-clock edge that loads the H2 registers of lane 2 follows an edge that
+       loaded its H1 registers.
+     - equal (lemma 3 s, premise reached in 34 cycles, induction 177 s)
+   * - ``!stall_q`` stuck at 1 in ``push`` of ``pred_out``
+     - No beat reaches O2 while the stall flop is set.
+     - equal (lemma 4 s, premises reached in 117 and 123 cycles, induction 156 s)
+
+The proof has limits. Outputs during a reset are not compared, and registers that no reset
+sets start equal on both sides. From two equal power-up states, mutant 109 could load a
+different value into ``head_data_q`` before the reset reaches ``pred_out``, so ``pred_data``
+could differ while ``pred_valid`` is 0. That case was not checked. Every x of the RTL is
+read as 0 on both sides. The equivalence checker shows that no x of the unmutated RTL reaches
+a port from reset, but the mutants with free x were not proved. The SRAMs are cut out, with
+read data shared by both designs and their input pins compared, which is sound for
+equality. The whole run takes about 33 minutes, and it is not part of CI.
+
+The reasoning behind each lemma:
 
 .. list-table::
    :header-rows: 1
