@@ -43,3 +43,9 @@ SETUP_MARGIN = 25
 HOLD_REPAIR_ARGS = -hold_missed_only
 # Hold repair aims 5 ps past the constraints, not 3, because it pads no end that meets that.
 HOLD_MARGIN = 5
+
+# THRESHOLD RECOVERY
+# Each data-path cell takes the slowest flavour at which its paths keep 30 ps of setup at
+# SS: the 25 ps that sign-off must show, and a little for the gap between the router's
+# extraction and sign-off's.
+RECOVER_SETUP_MARGIN = 30
