@@ -106,12 +106,14 @@ def main():
         for name, _, _ in chain["elements"]:
             if name not in instances:
                 problems.append(f"chain {index} element {name} is not in the netlist")
-    scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDF"))
+    # Spare flops stay out of the chains until a fix takes them.
+    spares = sum(1 for name, (cell, _) in instances.items() if cell.startswith("SDF") and name.startswith("spare_"))
+    scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDF")) - spares
     listed = sum(chain["flops"] for chain in chains.values())
     if listed != scan_flops:
-        problems.append(f"chains hold {listed} flops, the netlist has {scan_flops} scan flops")
+        problems.append(f"chains hold {listed} flops, the netlist has {scan_flops} scan flops besides spares")
     item(not problems, f"chain file matches the netlist ({listed} flops, "
-         f"{sum(c['lockups'] for c in chains.values())} lockup latches)"
+         f"{sum(c['lockups'] for c in chains.values())} lockup latches, {spares} spare flops outside the chains)"
          + "".join(f"\n    {text}" for text in problems[:10]))
 
     # CELL MODELS
