@@ -49,3 +49,6 @@ HOLD_MARGIN = 5
 # SS: the 25 ps that sign-off must show, and a little for the gap between the router's
 # extraction and sign-off's.
 RECOVER_SETUP_MARGIN = 30
+# The paths from and to these ports keep their flavours, because sign-off counts their budgets
+# from a mean arrival that it finds on its own extraction.
+RECOVER_KEEP_PORTS = ref_* cmd_* mask_* pred_*

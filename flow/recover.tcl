@@ -170,6 +170,22 @@ foreach cell [dict values $port_registers] {
   }
 }
 
+# The port budgets count from the mean clock arrival at the registers, which sign-off finds
+# on its own extraction, some picoseconds away from the route's. The cells on the paths from
+# and to the core clock's ports therefore keep their flavours, and so do the registers at
+# the ends of those paths.
+set kept_cones {}
+set kept_ports [get_ports $::env(RECOVER_KEEP_PORTS)]
+set kept_inputs [lsearch -all -inline -not -exact [lmap port $kept_ports {
+  expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
+set kept_outputs [lsearch -all -inline -not -exact [lmap port $kept_ports {
+  expr {[get_property $port direction] eq "output" ? $port : ""}}] ""]
+foreach cell [concat [get_fanout -from $kept_inputs -flat -only_cells] [get_fanin -to $kept_outputs -flat -only_cells]] {
+  dict set kept_cones [get_full_name $cell] 1
+}
+puts "recover keeps the cones of [llength $kept_inputs] input and [llength $kept_outputs] output ports:\
+  [dict size $kept_cones] cells"
+
 # CANDIDATES
 # A register takes its clock from the tree but is a data-path cell. Any other cell that
 # drives a clock net or reads one belongs to the tree.
@@ -227,6 +243,8 @@ foreach inst [$block getInsts] {
     set reason "clock tree"
   } elseif {$beside_port} {
     set reason "register on a port register's leaf"
+  } elseif {[dict exists $kept_cones $name]} {
+    set reason "port path"
   } else {
     set hold_floor [expr {min($hold_margin, [lindex [cell_slack $pins] 1]) - 0.01}]
     dict set cells $inst [list $base $flavour $pins $hold_floor]
