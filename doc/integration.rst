@@ -568,3 +568,152 @@ The beats of a row leave the east port 2, 2 and 4 cycles apart in place of every
 so a receiver sees twice the peak beat rate (Waterbuck-MCP interface specification, Beat
 spacing at 3 lanes). The pins lie on the same edges but at positions of the larger
 outline, so the chip's routing to the block must be taken from ``views_l3/``.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 carries 42 clusters of spare cells for fixes in metal only, 504 cells in all,
+fixed in place and marked dont_touch. Each cluster has a tie cell (``TIELOx1``), two
+``NAND2x1``, two ``NOR2x1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` and two
+scan flops (``SDFHx1``), all RVT. Every input, the flops' ``CLK``, ``SE`` and ``SI``
+included, is tied to the cluster's tie cell, and the outputs are open. A fix cuts an input
+from the tie net before it connects it. A fix that takes a spare flop keeps full scan and
+the chains' balance as the plan says (Waterbuck-MCP plan, Spare cells), and delivers a new
+chain definition with the patched netlist.
+
+The table gives each cluster's lower-left corner in the block's coordinates. It was written
+by ``scripts/spare_list.py`` from the final DEF of run ``l3-4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - lower-left corner (um)
+     - cells
+   * - ``spare_0_3``
+     - 61.236, 14.580
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_0_4``
+     - 78.138, 14.580
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_0_5``
+     - 95.040, 14.580
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_0_6``
+     - 111.888, 14.580
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_0_7``
+     - 128.790, 14.580
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_1_3``
+     - 61.236, 39.960
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_1_4``
+     - 78.138, 39.960
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_1_5``
+     - 95.040, 39.960
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_1_6``
+     - 111.888, 39.960
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_1_7``
+     - 128.790, 39.960
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_2_3``
+     - 61.236, 65.340
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_2_4``
+     - 78.138, 65.340
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_2_5``
+     - 95.040, 65.340
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_2_6``
+     - 111.888, 65.340
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_2_7``
+     - 128.790, 65.340
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_0``
+     - 10.584, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_1``
+     - 27.486, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_2``
+     - 44.334, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_3``
+     - 61.236, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_4``
+     - 78.138, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_5``
+     - 95.040, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_6``
+     - 111.888, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_3_7``
+     - 128.790, 90.720
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_0``
+     - 10.584, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_1``
+     - 27.486, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_2``
+     - 44.334, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_3``
+     - 61.236, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_4``
+     - 78.138, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_5``
+     - 95.040, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_4_6``
+     - 111.888, 116.100
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_5_3``
+     - 61.236, 141.480
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_5_4``
+     - 78.138, 141.480
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_5_5``
+     - 95.040, 141.480
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_5_6``
+     - 111.888, 141.480
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_6_3``
+     - 61.236, 166.860
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_6_4``
+     - 78.138, 166.860
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_6_5``
+     - 95.040, 166.860
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_6_6``
+     - 111.888, 166.860
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_7_3``
+     - 61.236, 192.240
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_7_4``
+     - 78.138, 192.240
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_7_5``
+     - 95.040, 192.240
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+   * - ``spare_7_6``
+     - 111.888, 192.240
+     - AOI22x1, BUFx2, BUFx4, INVx1, INVx2, NAND2x1 x2, NOR2x1 x2, SDFHx1 x2, TIELOx1
+

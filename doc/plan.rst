@@ -1369,6 +1369,74 @@ prefix. The floorplan stops when a macro pattern matches other than exactly one 
 root gate matches, and the floorplan check holds the placed design to the level's own
 settings, including its frozen outline once there is one.
 
+Release 2.1 layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lays out the same RTL, constraints and outline again, with four changes that the
+derivative's flow settings switch on. Release 1.0's settings leave every one of them off, so
+its layout is built as before.
+
+- Hold at the input ports. The stored bits of ``ref_*``, ``cmd_*`` and ``mask_*`` each fan
+  out to every entry of their FIFO. After the tree is built and setup repaired, each port
+  bit whose paths miss hold by less than 6 ps gets one delay cell (``HB3xp67``, about 50 ps
+  at SS) between its port buffer and the fan-out, so that all entries behind it gain the
+  delay together. A port bit whose setup paths have less than 100 ps at SS gets none.
+  The hold repair then takes only what is left, and pads no end that already meets its
+  margin of 5 ps.
+- Threshold recovery. After routing, each data-path cell moves to the slowest threshold
+  flavour of its footprint at which every path through it keeps 30 ps of setup slack at SS
+  in both modes, and hold stays met at SS and FF. The repair before it aims 25 ps past the
+  constraints for that reason. SLVT leaks about six times as much as LVT, and LVT about six
+  times as much as RVT, so the stage first takes SLVT cells to LVT and then cells to RVT,
+  each in rounds of falling slack and then one cell at a time. A round that leaves a path
+  under the margin, or breaks a slew, capacitance or fanout limit, is mended by taking back
+  the swaps on that path, on its side inputs and on its loads. The constraints are read
+  again once the route's parasitics are loaded, so that the port budgets count from the
+  extracted clock arrival, as at sign-off. Clock buffers, clock gates, the buffers in front
+  of the SRAM clock pins and the registers on the leaves of the port registers keep their
+  cells, so that the port registers' clock arrival, their skew and the timing models' clock
+  arcs do not move. Only masters of the same footprint are swapped, so no cell or wire
+  moves, and the stage stops if any instance moved, a limit was broken, hold failed or setup
+  fell under the margin.
+- Spare cells, described below.
+- North pins. ``cmd_*`` and ``mask_*`` are placed at a regular pitch over their stretches,
+  alternating M5 and M7, as the west and east ports are, and the floorplan check holds each
+  group's gaps between half and one and a half times their mean.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells stand on an 8 x 8 grid over the core. Points within 4 um of a macro
+are dropped, which leaves 42 clusters of 12 cells, 504 cells in all and about 1% of the
+placed cells. A cluster fills two neighbouring rows from its grid point eastwards:
+
+- a tie cell (``TIELOx1``), two ``NAND2x1``, two ``NOR2x1``, ``INVx1`` and ``INVx2`` in the
+  lower row;
+- ``BUFx2``, ``BUFx4``, ``AOI22x1`` and two scan flops (``SDFHx1``) in the row above.
+
+Every input, the flops' ``CLK``, ``SE`` and ``SI`` included, is tied low through the
+cluster's tie cell, and every output is left open. The cells are named
+``spare_ROW_COLUMN_CELL_INDEX``, placed before the second global placement, fixed and marked
+dont_touch, so that placement and every repair leave them alone. They are all RVT. Their
+clock pins are tied, so they are not on the clock tree and draw no clock power. The list of
+clusters with their places is in the integration notes.
+
+A metal-only fix that takes a spare flop must keep full scan and the balance of the chains:
+
+- The flop's ``CLK`` goes to the leaf net of the clock gate whose registers it joins, its
+  ``SE`` to the nearest net of the ``scan_en`` tree, and its ``D`` to its new function.
+- It is spliced into the chain whose hop passes nearest the cluster, between two flops on
+  the same clock, since a spare behind a lockup latch would need a latch of its own. The
+  chain definition gains the flop, with the inversion of its ``QN``.
+- The chains are consecutive pieces of one snake order, so the tail of chain i and the
+  head of chain i + 1 stand side by side. Where the splice makes chain i longer than the
+  others by more than one, its tail flop moves to the head of chain i + 1 (two local
+  rewires of ``SI``, and the ``scan_out`` gate moves to the flop before), and so on along
+  the snake until a chain that was one short takes it. Chains 0 to 7 hold 750 flops and 8
+  to 15 hold 749, so the first fixes end within a few moves.
+- The floorplan check and the scan shift simulation then run on the patched layout with the
+  new chain definition.
+
 Power grid
 ----------
 
