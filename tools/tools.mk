@@ -57,10 +57,12 @@ STAGE_ENV = BUILD=$(BUILD_ABS) NETLIST=$(BUILD_ABS)/synth.v DESIGN_TOP=$(DESIGN_
 # Stage scripts source each other and read the level's settings, so every stage hashes them
 # all. The views script is sourced by no stage, so a change to it reruns only the views.
 FLOW_FILES := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) flow/config.mk $(LEVEL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+# The views' hook is sourced by no stage either.
+STAGE_HOOKS := $(filter-out tools/hooks/views.tcl,$(wildcard tools/hooks/*.tcl))
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,DATABASE)
 define layout_stage
-$(BUILD)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_FILES) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_FILES) $(STAGE_HOOKS) FORCE
 	$$(call write_stamp,$(1),"$$(LAYPNR_VERSION)")
 
 $(BUILD)/$(4).odb: $(BUILD)/$(1).sha
@@ -158,10 +160,12 @@ signoff-level: $(BUILD)/6_final.gds views
 # the build whose final database the views are cut from.
 VIEWS_SOURCE ?= $(BUILD)
 VIEWS_DIR = $(BUILD)/views
-VIEW_INPUTS = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEW_INPUTS = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl tools/hooks/views.tcl \
+	$(LEVEL_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
 VIEW_ENV = BUILD=$(BUILD_ABS) FINAL_DIR=$(abspath $(VIEWS_SOURCE)) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) HOOK_DIR=$(abspath tools/hooks) \
+	LEVEL_SETTINGS=$(if $(LEVEL_SETTINGS),$(abspath $(LEVEL_SETTINGS)))
 SLOW_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),_ss.lib .lef .v _func.sdc _shift.sdc)
 
 $(SLOW_VIEWS) &: $(VIEW_INPUTS)
