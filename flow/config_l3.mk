@@ -52,3 +52,10 @@ RECOVER_SETUP_MARGIN = 30
 # The paths from and to these ports keep their flavours, because sign-off counts their budgets
 # from a mean arrival that it finds on its own extraction.
 RECOVER_KEEP_PORTS = ref_* cmd_* mask_* pred_*
+
+# HAND-OFF VIEWS
+# The timing models read the inputs of a gate that carry one signal one by one, as the
+# sign-off timer reads the flat netlist. With the router's default, which reads them as
+# switching together, the slow model read the AHB address inputs up to 13.7 ps worse than
+# flat timing.
+VIEW_INPUTS_ONE_BY_ONE = 1

@@ -35,6 +35,22 @@ read_db $final_dir/6_final.odb
 read_spef $final_dir/6_final.spef
 set top [[ord::get_db_block] getName]
 
+# VIEW SETTINGS
+# The level's settings file, where LEVEL_SETTINGS names one, may give VIEW_* settings, which
+# the hook reads. A level without them keeps the timer's defaults.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  set settings [open $::env(LEVEL_SETTINGS)]
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^\s*(VIEW_[A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] && ![info exists ::env($name)]} {
+      set ::env($name) $value
+    }
+  }
+  close $settings
+}
+if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/views.tcl]} {
+  source $::env(HOOK_DIR)/views.tcl
+}
+
 # MODEL CONSTRAINTS
 # The model is timed from the functional constraints without set_driving_cell, because
 # write_timing_model folds the driver's delay into every arc and the top adds its own.
