@@ -36,6 +36,14 @@ PORT_HOLD_ROUNDS = 4
 PORT_HOLD_SETUP_GUARD = 100
 PORT_HOLD_CELLS = HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 
+# CLOCK TREE
+# No skew on purpose: the tree is balanced as a whole. With the 30 ps bound of config.mk
+# the tree builder gave registers skew for their data paths, and on this placement built
+# 147 buffers below the window's root clock gate, 135 of them BUFx12f or BUFx16f (release
+# 2.0: 62). Without skew on purpose it built 100 there, 28 of them large, and 190 BUFx12f in
+# the whole tree against 321. The port registers' spread stays within the sign-off limit.
+CTS_MAX_SKEW = 0
+
 # REPAIR
 # The threshold recovery after routing gives back what the repair spends beyond need, so the
 # repair aims 25 ps past the constraints, and hold repair pads only the ends that miss.
