@@ -18,9 +18,10 @@ foreach path $settings_files {
 }
 
 set build $::env(BUILD)
+# Options of the hold repair that only the router has come from the hook.
 set hold_repair_args {}
-if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
-  set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/hold_repair.tcl]} {
+  source $::env(HOOK_DIR)/hold_repair.tcl
 }
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)

@@ -48,7 +48,7 @@ CTS_MAX_SKEW = 0
 # The threshold recovery after routing gives back what the repair spends beyond need, so the
 # repair aims 25 ps past the constraints, and hold repair pads only the ends that miss.
 SETUP_MARGIN = 25
-HOLD_REPAIR_ARGS = -hold_missed_only
+HOLD_PAD_MISSED_ONLY = 1
 # Hold repair aims 5 ps past the constraints, not 3, because it pads no end that meets that.
 HOLD_MARGIN = 5
 
