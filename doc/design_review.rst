@@ -274,7 +274,8 @@ Release 2.1 layout
 
 The plan of release 2.1 (Waterbuck-MCP plan, Release 2.1 layout of the derivative) was
 reviewed in the same way, against the requirements and release 2.0's layout. It gave rows
-32 to 36. Runs ``l3-2`` to ``l3-4`` and ``rel-4`` are those of the run record.
+32 to 36. Runs ``l3-2`` to ``l3-5`` and ``rel-4`` are those of the run record; ``l3-5`` is
+the layout of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,8 @@ reviewed in the same way, against the requirements and release 2.0's layout. It 
      - high
      - The stage has its own margin of 30 ps, and its result is judged on the sign-off
        figure. The repair before it aims 25 ps past the constraints.
-     - sign-off setup slack at SS on ``l3-4``; the stage's slack histogram before and after
+     - sign-off setup slack at SS on ``l3-4`` and ``l3-5``; the stage's slack histogram
+       before and after
    * - 33
      - Taking the input FIFOs' clock from an earlier branch cannot remove their hold need,
        which comes from the derate on their own latency (about 27 ps at SS and 16 ps at
@@ -303,7 +305,8 @@ reviewed in the same way, against the requirements and release 2.0's layout. It 
      - high
      - One delay cell per stored port bit, ahead of the fan-out, and no clock-branch
        option. The hold repair pads only the ends that miss.
-     - hold cells by kind on release 2.0 and ``l3-4``; hold at SS and FF in both modes
+     - hold cells by kind on release 2.0, ``l3-4`` and ``l3-5``; hold at SS and FF in both
+       modes
    * - 34
      - Spare flops without scan would leave a working flop outside the 16 chains after a
        metal-only fix, breaking full scan, and only a base-layer change could mend it.
@@ -311,7 +314,7 @@ reviewed in the same way, against the requirements and release 2.0's layout. It 
      - The spare flops are scan flops, and the plan says how a fix that takes one keeps
        full scan and balanced chains.
      - the spare list in the integration notes; the floorplan check's spare and chain
-       items and the scan shift simulation on ``l3-4``
+       items and the scan shift simulation on ``l3-4`` and ``l3-5``
    * - 35
      - Power was to be compared across a change of method. Giving the SRAM read data its
        activity adds about 0.4 mW to the macros and some input power to the standard
@@ -319,7 +322,7 @@ reviewed in the same way, against the requirements and release 2.0's layout. It 
      - medium
      - The corrected power script is run on release 2.0's layout as well, and the
        read-data power is given apart.
-     - the power table of release 2.0 and ``l3-4`` by the same method
+     - the power table of release 2.0, ``l3-4`` and ``l3-5`` by the same method
    * - 36
      - The swap included the clock tree. A leaf buffer over registers with large slack
        would move to RVT (roughly 20% slower), spreading the port registers' arrival,
@@ -329,4 +332,4 @@ reviewed in the same way, against the requirements and release 2.0's layout. It 
      - Clock buffers, clock gates and the buffers ahead of the SRAM clocks keep their
        cells, and so do the registers on the leaves of the port registers.
      - the clock report before and after the stage on ``l3-4``; the stage's own check of
-       the port registers' arrival; the view check
+       the port registers' arrival on ``l3-4`` and ``l3-5``; the view check on ``l3-5``

@@ -362,15 +362,20 @@ figures come from what makes a model differ from the flat netlist:
 - Boundary slew. The flat netlist carries the port's ramp through the input buffer and
   its extracted net, and the model reads the same slew from its tables. They agreed
   within 0.14 ps.
-- Merging. A model keeps one arc per port and edge for every register that the port
-  reaches. On the AHB-Lite address and control inputs and ``mask_valid`` (setup), the
-  model reads up to 6.1 ps (SS) and 3.3 ps (FF) worse than the worst flat path, and on
-  ``ref_valid``, ``cmd_valid`` and ``mask_valid`` (hold) up to 7.9 ps (SS) and 3.9 ps
-  (FF). We did not trace this further. It is always on the safe side.
+- Joint inputs. The router's timer, which writes the models, times the inputs of a gate
+  that carry one signal as switching together, which makes that gate slower; the sign-off
+  timer times them one by one. Release 1.0's models keep the router's reading: on the
+  AHB-Lite address and control inputs and ``mask_valid`` (setup) they read up to 6.1 ps
+  (SS) and 3.3 ps (FF) worse than flat timing, and on ``ref_valid``, ``cmd_valid`` and
+  ``mask_valid`` (hold) up to 7.9 ps (SS) and 3.9 ps (FF), always on the safe side. Models
+  of the same ``be-3`` layout written with the inputs timed one by one read every input
+  within 1.03 ps (SS) and 0.66 ps (FF) of flat timing, so the reading, not the merging of
+  a port's arcs, made that difference. Release 2.1's models of the derivative are written
+  so (Three-lane derivative); release 1.0's committed views stay as released.
 
 The 1 ps bound on optimism covers the interpolation with some margin and stays well under
 the 8 ps hold uncertainty, so an optimistic model within it hides no real miss. The 10 ps
-bound on pessimism covers the merging, and is about 1% of the core period. A model worse
+bound on pessimism covers the joint-input reading, and is about 1% of the core period. A model worse
 than that would cost the top real margin and calls for a look.
 
 Results on ``be-3`` (model slack minus flat slack, in ps):
@@ -529,40 +534,55 @@ Three-lane derivative
 
 ``waterbuck_mcp_l3`` is the same design at ``LANES`` = 3, a second hard macro with the
 same ports, pin edges and layers, clocks, resets, port budgets, registers and supplies as
-release 1.0. It is release 2.0, signed off with the release bars on the layout of run
-``l3-1``, which the release run rebuilt byte for byte. Its views are committed in
-``views_l3/``, cut from that layout.
+release 1.0. Release 2.1 is the layout of run ``l3-5``; its views are committed in
+``views_l3/``, cut from that layout. Release 2.0 (run ``l3-1``, commit ``a0560af``) had the
+same outline and pin edges, with the north pins bunched.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``waterbuck_mcp_l3`` (``l3-1``)
+     - release 2.1 (``l3-5``)
+     - release 2.0 (``l3-1``)
      - release 1.0 (``be-3``)
    * - die
      - 139.428 x 207.09 um, 28,874 um2
+     - the same
      - 128.952 x 191.43 um, 24,685 um2
    * - placed cells
+     - 50,734, of them 504 spare cells
      - 52,048
      - 36,388
    * - cycles per sub-block, unit and 2x vertical step
      - 246 and 406
+     - 246 and 406
      - 368 and 608
    * - ``clk`` arrival at the registers, SS (min, mean, max)
+     - 224.9, 288.4, 330.9 ps
      - 206.1, 270.4, 311.9 ps
      - 268 ps mean
    * - ``clk`` arrival at the registers, FF (min, mean, max)
+     - 138.2, 173.6, 199.7 ps
      - 125.1, 161.0, 185.9 ps
      -
    * - ``hclk`` mean arrival, SS and FF
+     - 89.1 and 52.4 ps
      - 107.1 and 63.1 ps
      -
    * - static drop, ``VDD`` and ``VSS``
+     - 1.44% (10.1 mV) and 1.20%
      - 1.55% (10.8 mV) and 1.31%
      - 2.42% and 2.24%
    * - standard-cell power at TT, idle and workload
-     - 2.07 and 28.73 mW (7.19%)
+     - 2.09 and 28.26 mW (7.38%)
+     - 2.07 and 28.73 mW (7.19%), before the SRAM read data had activity
      - 1.83 and 17.79 mW (10.30%)
+
+Release 2.1's ``clk`` arrives 18 ps later on average than release 2.0's at SS, so a top
+that balances its tree against the block must take the arrivals from ``views_l3/``, not
+from release 2.0's views. The timing models of release 2.1 time a gate's inputs that carry
+one signal one by one, as flat sign-off timing does; they read every port within 0.3 ps of
+flat timing on ``l3-5``.
 
 The beats of a row leave the east port 2, 2 and 4 cycles apart in place of every 4 cycles,
 so a receiver sees twice the peak beat rate (Waterbuck-MCP interface specification, Beat
@@ -582,7 +602,8 @@ the chains' balance as the plan says (Waterbuck-MCP plan, Spare cells), and deli
 chain definition with the patched netlist.
 
 The table gives each cluster's lower-left corner in the block's coordinates. It was written
-by ``scripts/spare_list.py`` from the final DEF of run ``l3-4``.
+by ``scripts/spare_list.py`` from the final DEF of run ``l3-5``, the layout of release 2.1
+(the clusters stand where they stood in ``l3-4``).
 
 .. list-table::
    :header-rows: 1

@@ -1372,9 +1372,10 @@ settings, including its frozen outline once there is one.
 Release 2.1 layout of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 lays out the same RTL, constraints and outline again, with four changes that the
-derivative's flow settings switch on. Release 1.0's settings leave every one of them off, so
-its layout is built as before.
+Release 2.1 lays out the same RTL, constraints and outline again, with five changes that the
+derivative's flow settings switch on, and writes its timing models as the sign-off timer
+reads the flat netlist. Release 1.0's settings leave every one of them off, so its layout
+and views are built as before.
 
 - Hold at the input ports. The stored bits of ``ref_*``, ``cmd_*`` and ``mask_*`` each fan
   out to every entry of their FIFO. After the tree is built and setup repaired, each port
@@ -1402,6 +1403,18 @@ its layout is built as before.
 - North pins. ``cmd_*`` and ``mask_*`` are placed at a regular pitch over their stretches,
   alternating M5 and M7, as the west and east ports are, and the floorplan check holds each
   group's gaps between half and one and a half times their mean.
+- Clock tree without skew on purpose. Release 2.0's tree was bounded to 30 ps of skew, within
+  which the tree builder gave registers skew for their data paths. On release 2.1's
+  placement that split the clock gates below the root gates into small leaves and took 321
+  ``BUFx12f``, which put the clock network 0.9 mW above release 2.0's at sign-off. The
+  derivative's tree is balanced as a whole, with no skew on purpose (``CTS_MAX_SKEW = 0``):
+  190 ``BUFx12f`` on the same placement. The port registers keep their spread within the
+  sign-off limit, and the setup repair no longer borrows from the clock.
+- Timing models. The router's timer reads the inputs of a gate that carry one signal as
+  switching together, and the sign-off timer reads them one by one. The views session of
+  the derivative reads them one by one (``VIEW_INPUTS_ONE_BY_ONE = 1``), so that a top
+  reads the block's ports as flat timing would; the layout stages keep the router's
+  reading, which errs on the safe side.
 
 Spare cells
 ~~~~~~~~~~~
