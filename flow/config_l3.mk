@@ -27,11 +27,11 @@ SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_
 
 # PORT HOLD DELAYS
 # Hold delays for the stored input ports go in ahead of their fan-out, a cell a round,
-# aimed 3 ps past the repair's own margin so that routing leaves them met. The first round
+# aimed 3 ps past the repair's own margin (HOLD_MARGIN below) so that routing leaves them met. The first round
 # takes a delay cell of about 50 ps at SS, about what a port bit needs, and later rounds
 # a smaller one. The repair's list of cells leaves the delay cells out.
 PORT_HOLD_PORTS = ref_* cmd_* mask_*
-PORT_HOLD_MARGIN = 6
+PORT_HOLD_MARGIN = 10
 PORT_HOLD_ROUNDS = 4
 PORT_HOLD_SETUP_GUARD = 100
 PORT_HOLD_CELLS = HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
@@ -44,13 +44,55 @@ PORT_HOLD_CELLS = HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 # the whole tree against 321. The port registers' spread stays within the sign-off limit.
 CTS_MAX_SKEW = 0
 
+# SRAM CLOCK BRANCHES
+# Each SRAM's clock branch leaves its root gate's buffer tree at the latest level, and takes
+# the most delay cells (up to SRAM_DELAY_CELLS_MAX), at which hold at FF into the macro keeps
+# SRAM_HOLD_AIM ps on the placement's wires: the repair's 8 ps, and 10 ps for what routing
+# took from ref[1].west's hold in the first layout with these branches (it kept 14.6 ps on
+# the placement and still took 20 hold buffers). The branch runs from beside the feed net's
+# driver to the pin through SRAM_BRANCH_BUFFER cells, as many as give the most hold at FF,
+# up to one every SRAM_BRANCH_SPACING um. A root gate that feeds a branch from its own net
+# then takes ROOT_GATE_CELL: with the RTL's ICGx2, two branch buffers there tripled its
+# load and made every register below u_gate_blend 17.6 ps later at SS (run l3-8), and with
+# the branches kept one level lower the two mask macros and ref[1].east missed hold at FF by
+# up to 10 ps on the placement and took 182 hold buffers (run l3-9). Resized before the
+# tree was built, the gates only moved the tree (its latency rose by 6 to 11 ps) and left
+# the branches later. In the first
+# layout a small buffer beside the pin hung its wire on an upper net of the tree, which made
+# the u_gate_ref and u_gate_blend groups 19 and 12 ps later at SS (the other groups within
+# 1.3 ps); one BUFx12f driving the whole way from the root gate to mask[0] left hold at FF
+# at -54 ps.
+SRAM_HOLD_AIM = 18
+SRAM_DELAY_CELLS_MAX = 4
+SRAM_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+SRAM_BRANCH_SPACING = 20
+SRAM_BRANCH_MIN_LEVEL = 0
+ROOT_GATE_CELL = ICGx4_ASAP7_75t_L
+
+# STALL PATH
+# The stall flop's path to the root gates' enables must keep 100 ps of setup at SS, so
+# that the stall reaches the gates with room before the registers below them are clocked.
+# Release 2.1 left it at +60.4 ps (run l3-5): the threshold recovery and the repair see it
+# as any path, with 30 and 25 ps. The repairing stages time the root gates' enables with a
+# setup uncertainty of 27 + (100 - 25) = 102 ps in place of the clock's 27 ps, so that the
+# repair's 25 ps there stand for 100 ps at sign-off.
+ROOT_GATE_SETUP_UNCERTAINTY = 102
+
 # REPAIR
 # The threshold recovery after routing gives back what the repair spends beyond need, so the
 # repair aims 25 ps past the constraints, and hold repair pads only the ends that miss.
 SETUP_MARGIN = 25
 HOLD_PAD_MISSED_ONLY = 1
-# Hold repair aims 5 ps past the constraints, not 3, because it pads no end that meets that.
-HOLD_MARGIN = 5
+# Hold repair aims 7 ps past the constraints: the 5 ps that sign-off must show at FF, and the
+# gap to sign-off measured on the first layout whose routed repair counts the port budgets on
+# the extracted wires (ROUTED_BUDGETS): the flow's final hold at FF was +8.0 ps and sign-off
+# read +6.7 ps, 1.3 ps below (run l3-8), rounded up. On release 2.1 the routed repair counted
+# the budgets from the placement's wires, and sign-off read 3.0 ps below its figure.
+HOLD_MARGIN = 7
+ROUTED_BUDGETS = 1
+# The hold repair may take delay cells as well as buffers: on the layout before this
+# setting, 140 of its 416 buffers stood in chains behind another hold buffer (run l3-10).
+HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # THRESHOLD RECOVERY
 # Each data-path cell takes the slowest flavour at which its paths keep 30 ps of setup at

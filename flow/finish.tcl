@@ -7,6 +7,8 @@ if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
   read_db $build/5_route.odb
 }
 source $flow_dir/scenes.tcl
+# The finish reports the constraints as they are, without the repairing stages' margins.
+set report_only 1
 read_modes 1
 source $platform/setRC.tcl
 file mkdir $build/reports

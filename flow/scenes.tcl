@@ -36,6 +36,24 @@ proc read_modes {tree_built} {
       }
     }
   }
+  # STALL PATH MARGIN
+  # Where the level's settings give ROOT_GATE_SETUP_UNCERTAINTY, the repairing stages time
+  # the root gates' enables against that setup uncertainty in place of the clock's, so that
+  # the stall path keeps its slack through repair and recovery. The finish reports the
+  # constraints as they are.
+  if {$tree_built && [info exists ::env(ROOT_GATE_SETUP_UNCERTAINTY)] && ![info exists ::report_only]} {
+    set gate_clocks {}
+    foreach cell [get_cells $::env(ROOT_GATES)] {
+      lappend gate_clocks [get_pins [get_full_name $cell]/CLK]
+    }
+    if {[llength $gate_clocks] == 0} {
+      error "no root gate found for the stall path margin"
+    }
+    foreach mode {func shift} {
+      set_mode $mode
+      set_clock_uncertainty -setup $::env(ROOT_GATE_SETUP_UNCERTAINTY) $gate_clocks
+    }
+  }
   set_mode func
 }
 
@@ -88,3 +106,24 @@ proc report_hold_misses {stage margin} {
   }
   close $report
 }
+
+# HOLD REPAIR CELLS
+# Where the level's settings give HOLD_REPAIR_CELLS, the hold repairs may also take those
+# delay cells, which the list of cells otherwise leaves out, so that an end that needs more
+# delay than one buffer gives takes one cell in place of a chain. The repair on routed wires,
+# which mends setup and hold in one call, has them too; every other step keeps the list.
+proc hold_cells {allowed} {
+  if {![info exists ::env(HOLD_REPAIR_CELLS)]} {
+    return
+  }
+  set cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  if {[llength $cells] == 0} {
+    error "no cell of HOLD_REPAIR_CELLS found"
+  }
+  if {$allowed} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+

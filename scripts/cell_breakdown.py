@@ -120,7 +120,8 @@ def kind_of(name, master, synthesized):
         return "end cell" if name.startswith("PHY_EDGE") else "tap cell"
     if master in MACROS:
         return "SRAM macro"
-    if name.startswith("clkbuf_") or name.endswith("_clock_buffer"):
+    if (name.startswith("clkbuf_") or name.endswith(("_clock_buffer", "_clock_tap"))
+            or re.search(r"_clock_(delay|branch)\d+$", name)):
         return "clock tree buffer"
     if name.startswith("hold"):
         return "hold buffer"
