@@ -45,23 +45,20 @@ PORT_HOLD_CELLS = HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 CTS_MAX_SKEW = 0
 
 # SRAM CLOCK BRANCHES
-# Each SRAM's clock branch leaves its root gate's buffer tree at the latest level, and takes
-# the most delay cells (up to SRAM_DELAY_CELLS_MAX), at which hold at FF into the macro keeps
-# SRAM_HOLD_AIM ps on the placement's wires: the repair's 8 ps, and 10 ps for what routing
-# took from ref[1].west's hold in the first layout with these branches (it kept 14.6 ps on
-# the placement and still took 20 hold buffers). The branch runs from beside the feed net's
-# driver to the pin through SRAM_BRANCH_BUFFER cells, as many as give the most hold at FF,
-# up to one every SRAM_BRANCH_SPACING um. A root gate that feeds a branch from its own net
-# then takes ROOT_GATE_CELL: with the RTL's ICGx2, two branch buffers there tripled its
-# load and made every register below u_gate_blend 17.6 ps later at SS (run l3-8), and with
-# the branches kept one level lower the two mask macros and ref[1].east missed hold at FF by
-# up to 10 ps on the placement and took 182 hold buffers (run l3-9). Resized before the
-# tree was built, the gates only moved the tree (its latency rose by 6 to 11 ps) and left
-# the branches later. In the first
-# layout a small buffer beside the pin hung its wire on an upper net of the tree, which made
-# the u_gate_ref and u_gate_blend groups 19 and 12 ps later at SS (the other groups within
-# 1.3 ps); one BUFx12f driving the whole way from the root gate to mask[0] left hold at FF
-# at -54 ps.
+# Each SRAM's clock branch leaves its root gate's buffer tree (or the root gate's own net,
+# SRAM_BRANCH_MIN_LEVEL = 0) at the latest level, and takes the most delay cells (up to
+# SRAM_DELAY_CELLS_MAX), at which hold at FF into the macro keeps SRAM_HOLD_AIM ps on the
+# placement's wires: the hold repair's margin and about 10 ps for what routing took in the
+# first layout with branches (run l3-6), where ref[1].west kept 14.6 ps on the placement
+# and still took 20 hold buffers. The branch runs from beside the feed net's driver to the
+# pin through SRAM_BRANCH_BUFFER cells, as many as give the most hold at FF, up to one every
+# SRAM_BRANCH_SPACING um: one BUFx12f driving the 151 um from the root gate to mask[0] left
+# hold at FF at -54 ps, and BUFx16f gave less hold than BUFx12f (run l3-10). A root gate
+# that feeds a branch from its own net then takes ROOT_GATE_CELL: with the RTL's ICGx2, two
+# branch buffers there tripled its load and made the registers below u_gate_blend about
+# 16 ps later at SS (run l3-8); with the branches kept below the root gates' nets, the two
+# mask macros and ref[1].east took 182 hold buffers (run l3-9); resized before the tree was
+# built, the gates only moved the tree and left the branches later.
 SRAM_HOLD_AIM = 18
 SRAM_DELAY_CELLS_MAX = 4
 SRAM_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
