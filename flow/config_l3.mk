@@ -87,9 +87,9 @@ HOLD_PAD_MISSED_ONLY = 1
 # the budgets from the placement's wires, and sign-off read 3.0 ps below its figure.
 HOLD_MARGIN = 7
 ROUTED_BUDGETS = 1
-# The hold repair may take delay cells as well as buffers: on the layout before this
-# setting, 140 of its 416 buffers stood in chains behind another hold buffer (run l3-10).
-HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# HOLD_REPAIR_CELLS stays unset, so the hold repair takes buffers only. With the delay cells
+# HB1xp67 to HB4xp67 allowed, the hold cells fell from 752 to 696 but sustained power at TT
+# rose from 28.67 to 28.91 mW, over release 2.0's 28.83 mW (runs l3-11 and l3-12).
 
 # THRESHOLD RECOVERY
 # Each data-path cell takes the slowest flavour at which its paths keep 30 ps of setup at
