@@ -88,7 +88,7 @@ HOLD_PAD_MISSED_ONLY = 1
 HOLD_MARGIN = 7
 ROUTED_BUDGETS = 1
 # HOLD_REPAIR_CELLS stays unset, so the hold repair takes buffers only. With the delay cells
-# HB1xp67 to HB4xp67 allowed, the hold cells fell from 752 to 696 but sustained power at TT
+# HB1xp67 to HB4xp67 allowed, the hold cells fell from 757 to 696 but sustained power at TT
 # rose from 28.67 to 28.91 mW, over release 2.0's 28.83 mW (runs l3-11 and l3-12).
 
 # THRESHOLD RECOVERY

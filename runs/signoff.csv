@@ -48,18 +48,18 @@ waterbuck_mcp_l3,bench_vstep2_end_ns,2377.4
 waterbuck_mcp_l3,bench_vstep2_start_ns,935.3
 waterbuck_mcp_l3,bench_workload_end_ns,2782.3
 waterbuck_mcp_l3,bench_workload_start_ns,1034.7
-waterbuck_mcp_l3,cell_area_um2,9140.8
+waterbuck_mcp_l3,cell_area_um2,9183.62
 waterbuck_mcp_l3,core_area_um2,27395.8
 waterbuck_mcp_l3,cycles_per_subblock_at_2_lanes,369
 waterbuck_mcp_l3,cycles_per_subblock_vstep2_at_2_lanes,609
 waterbuck_mcp_l3,die_area_um2,28874.1
 waterbuck_mcp_l3,excepted_endpoints,192
 waterbuck_mcp_l3,exceptions,11
-waterbuck_mcp_l3,hold_slack_ns,0.002162
+waterbuck_mcp_l3,hold_slack_ns,0.006262
 waterbuck_mcp_l3,max_delays_ns,0.888
 waterbuck_mcp_l3,period_ns,0.888
-waterbuck_mcp_l3,power_mw,51.6779
-waterbuck_mcp_l3,setup_slack_ns,0.033519
+waterbuck_mcp_l3,power_mw,52.0616
+waterbuck_mcp_l3,setup_slack_ns,0.033369
 waterbuck_mcp_l3,synth_cells,43943
 waterbuck_mcp_l3,timed_endpoints,67152
-waterbuck_mcp_l3,wire_length_um,431903
+waterbuck_mcp_l3,wire_length_um,436046
