@@ -333,3 +333,76 @@ the layout of release 2.1.
        cells, and so do the registers on the leaves of the port registers.
      - the clock report before and after the stage on ``l3-4``; the stage's own check of
        the port registers' arrival on ``l3-4`` and ``l3-5``; the view check on ``l3-5``
+
+Release 2.2 clock tree
+----------------------
+
+The plan of release 2.2 (Waterbuck-MCP plan, Release 2.2 clock tree of the derivative) was
+reviewed against the requirements and release 2.1's layout. That review numbers its rows
+R21 to R25. Runs ``l3-6`` to ``l3-12`` are those of the run record; ``l3-11`` is the
+layout of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - Feeding an SRAM's clock buffer from the branch of its pin registers would put it
+       below a gate that synthesis added. The segment registers and the write registers of
+       a reference macro sit under different gates that are never open in the same cycle,
+       so a macro clocked from the segment registers' branch would miss every write edge,
+       and one clocked from the write registers' branch every read edge.
+     - high
+     - Each SRAM clock pin stays on its root gate's own net, above every synthesis gate,
+       and its latency is set by the branch's level and buffers.
+     - the clock report's SRAM rows on ``l3-11`` (each SRAM below ``u_gate_ref`` or
+       ``u_gate_blend`` with no synthesis gate above it); equivalence of ``l3-11``'s final
+       netlist with the RTL; the bench on the final netlist in the sign-off run
+   * - R22
+     - A hold repair margin of 5 ps cannot give +5 ps at FF: release 2.1 repaired to 5 ps
+       and signed off at +2.2 ps, because sign-off reads about 3 ps below the flow. The
+       about 400 port-bit delays stay whatever the tree does, since their need comes from
+       the derate on the port registers' own latency, and would land near +2 ps again.
+     - medium
+     - The 3 ps came from the routed repair counting the port budgets from the placement's
+       wires; it now reads them on the extracted wires. The margin is 5 ps plus the gap
+       measured after that (1.3 ps on ``l3-8``), 7 ps. The port-bit delays stay (373).
+     - sign-off hold at FF in both modes on ``l3-6`` to ``l3-12``; hold cells by kind
+       before and after
+   * - R23
+     - The port registers hang on the trunk and are likely the early group. Closing the
+       spread to 50 ps moves them later by up to about 56 ps at SS and 33 ps at FF, and
+       with them every input and output arc and the insertion delay of both Liberty views,
+       while the plan called the interfaces unchanged.
+     - medium
+     - The port registers' arrival is reported before and after, the views are written
+       again and their port arcs compared with release 2.1's, and the integration notes
+       give the new insertion delay. The spread was not closed, so the port registers
+       moved by a few ps only.
+     - the view check; the port registers' rows of the clock report; the views compared
+       with release 2.1's; the integration notes
+   * - R24
+     - The SRAMs have one typical view, used at SS and FF, while the tree scales by about
+       0.58 from SS to FF. An SRAM pin offset sized at SS to cover the view's hold arc keeps
+       only 58% of it at FF (20 ps becomes about 12 ps), so hold cells would come back on
+       ``wd_in``.
+     - medium
+     - Each branch is sized from the hold check at FF on the placement's wires (18 ps),
+       and the write setup at SS is reported on the same view; both are estimates.
+     - hold at FF on the SRAM pins and hold cells on SRAM pins on ``l3-6`` to ``l3-12``
+       (12 remain on ``ref[1].east``'s ``wd_in``, against 114 on release 2.1)
+   * - R25
+     - The plan allowed clock power to rise by 0.76 mW (to 8.36 mW) but sustained
+       standard-cell power only by 0.57 mW (to 28.83 mW), and the clock is part of it.
+       Delay buffers added to the free-clock branches also run at idle, which the idle
+       ratio counts.
+     - low
+     - Clock power is bound by the sustained budget, clock included, and the idle ratio is
+       reported against release 2.1's.
+     - ``make power`` idle and workload on ``l3-8``, ``l3-11`` and ``l3-12``; the sign-off command's power figure
+

@@ -370,8 +370,8 @@ figures come from what makes a model differ from the flat netlist:
   ``mask_valid`` (hold) up to 7.9 ps (SS) and 3.9 ps (FF), always on the safe side. Models
   of the same ``be-3`` layout written with the inputs timed one by one read every input
   within 1.03 ps (SS) and 0.66 ps (FF) of flat timing, so the reading, not the merging of
-  a port's arcs, made that difference. Release 2.1's models of the derivative are written
-  so (Three-lane derivative); release 1.0's committed views stay as released.
+  a port's arcs, made that difference. The models of the derivative since release 2.1 are
+  written so (Three-lane derivative); release 1.0's committed views stay as released.
 
 The 1 ps bound on optimism covers the interpolation with some margin and stays well under
 the 8 ps hold uncertainty, so an optimistic model within it hides no real miss. The 10 ps
@@ -534,55 +534,87 @@ Three-lane derivative
 
 ``waterbuck_mcp_l3`` is the same design at ``LANES`` = 3, a second hard macro with the
 same ports, pin edges and layers, clocks, resets, port budgets, registers and supplies as
-release 1.0. Release 2.1 is the layout of run ``l3-5``; its views are committed in
-``views_l3/``, cut from that layout. Release 2.0 (run ``l3-1``, commit ``a0560af``) had the
-same outline and pin edges, with the north pins bunched.
+release 1.0. Release 2.2 is the layout of run ``l3-11``; its views are committed in
+``views_l3/``, cut from that layout. Release 2.1 (run ``l3-5``, commit ``c576da0``) and
+release 2.0 (run ``l3-1``, commit ``a0560af``) had the same outline and pin edges, release
+2.0 with the north pins bunched.
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - release 2.2 (``l3-11``)
      - release 2.1 (``l3-5``)
      - release 2.0 (``l3-1``)
      - release 1.0 (``be-3``)
    * - die
      - 139.428 x 207.09 um, 28,874 um2
      - the same
+     - the same
      - 128.952 x 191.43 um, 24,685 um2
    * - placed cells
+     - 50,657, of them 504 spare cells
      - 50,734, of them 504 spare cells
      - 52,048
      - 36,388
    * - cycles per sub-block, unit and 2x vertical step
      - 246 and 406
      - 246 and 406
+     - 246 and 406
      - 368 and 608
    * - ``clk`` arrival at the registers, SS (min, mean, max)
-     - 224.9, 288.4, 330.9 ps
+     - 247.2, 293.0, 339.1 ps
+     - 244.6, 288.4, 330.9 ps
      - 206.1, 270.4, 311.9 ps
      - 268 ps mean
    * - ``clk`` arrival at the registers, FF (min, mean, max)
-     - 138.2, 173.6, 199.7 ps
+     - 147.8, 176.4, 203.4 ps
+     - 145.9, 173.6, 199.7 ps
      - 125.1, 161.0, 185.9 ps
      -
+   * - ``clk`` mean arrival at the port registers, SS and FF
+     - 288.9 and 174.5 ps
+     - 286.9 and 173.2 ps
+     -
+     -
+   * - ``clk`` insertion delay in the SS model, rise (min and max clock tree path)
+     - 214.3 and 326.0 ps
+     - 240.5 and 318.6 ps
+     -
+     -
+   * - ``clk`` insertion delay in the FF model, rise (min and max clock tree path)
+     - 135.1 and 196.9 ps
+     - 148.8 and 193.7 ps
+     -
+     -
    * - ``hclk`` mean arrival, SS and FF
+     - 89.1 and 52.4 ps
      - 89.1 and 52.4 ps
      - 107.1 and 63.1 ps
      -
    * - static drop, ``VDD`` and ``VSS``
+     - 1.48% (10.4 mV) and 1.21%
      - 1.44% (10.1 mV) and 1.20%
      - 1.55% (10.8 mV) and 1.31%
      - 2.42% and 2.24%
    * - standard-cell power at TT, idle and workload
+     - 2.12 and 28.67 mW (7.41%)
      - 2.09 and 28.26 mW (7.38%)
      - 2.07 and 28.73 mW (7.19%), before the SRAM read data had activity
      - 1.83 and 17.79 mW (10.30%)
 
-Release 2.1's ``clk`` arrives 18 ps later on average than release 2.0's at SS, so a top
-that balances its tree against the block must take the arrivals from ``views_l3/``, not
-from release 2.0's views. The timing models of release 2.1 time a gate's inputs that carry
-one signal one by one, as flat sign-off timing does; they read every port within 0.3 ps of
-flat timing on ``l3-5``.
+The clock arrival tables above are the registers' (``make clock-groups`` on the final DEF and
+SPEF). Release 2.2 clocks the SRAM macros ahead of the registers that write them, by 5.7 to
+47.1 ps at FF on the mean (release 2.1: 2.1 ps after to 28.2 ps before), through branches of
+``BUFx12f`` from their root gates; that is why the models' shortest clock tree path fell by
+26 ps at SS and 14 ps at FF, while the longest rose by 7 and 3 ps. The port registers'
+mean arrival moved by 2.0 ps at SS and 1.3 ps at FF, so the port budgets, which count from
+it, moved by as much. Against release 2.1's models, the port arcs changed by a few ps on
+most ports and by up to 136 ps on single setup and hold arcs of the inputs (the AHB inputs'
+setup arcs by 79 ps less at SS on the mean), because the repair and the threshold recovery
+chose other cells; a top must take them from ``views_l3/``, not from release 2.1's views.
+The timing models time a gate's inputs that carry one signal one by one, as flat sign-off
+timing does; the view check read every port within 0.32 ps of flat timing on ``l3-11``.
 
 The beats of a row leave the east port 2, 2 and 4 cycles apart in place of every 4 cycles,
 so a receiver sees twice the peak beat rate (Waterbuck-MCP interface specification, Beat
@@ -592,7 +624,7 @@ outline, so the chip's routing to the block must be taken from ``views_l3/``.
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.1 carries 42 clusters of spare cells for fixes in metal only, 504 cells in all,
+Releases 2.1 and 2.2 carry 42 clusters of spare cells for fixes in metal only, 504 cells in all,
 fixed in place and marked dont_touch. Each cluster has a tie cell (``TIELOx1``), two
 ``NAND2x1``, two ``NOR2x1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` and two
 scan flops (``SDFHx1``), all RVT. Every input, the flops' ``CLK``, ``SE`` and ``SI``
@@ -602,8 +634,9 @@ the chains' balance as the plan says (Waterbuck-MCP plan, Spare cells), and deli
 chain definition with the patched netlist.
 
 The table gives each cluster's lower-left corner in the block's coordinates. It was written
-by ``scripts/spare_list.py`` from the final DEF of run ``l3-5``, the layout of release 2.1
-(the clusters stand where they stood in ``l3-4``).
+by ``scripts/spare_list.py`` from the final DEF of run ``l3-5``, the layout of release 2.1;
+the list written from ``l3-11``, the layout of release 2.2, is the same table (the clusters
+stand where they stood in ``l3-4``).
 
 .. list-table::
    :header-rows: 1

@@ -1450,6 +1450,62 @@ A metal-only fix that takes a spare flop must keep full scan and the balance of 
 - The floorplan check and the scan shift simulation then run on the patched layout with the
   new chain definition.
 
+Release 2.2 clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 rebuilds the derivative's clock tree and everything after it, from release
+2.1's placement, with the RTL, constraints, outline, pins, spare cells and bench of release
+2.1. The plan was to close the ``clk`` spread of release 2.1 (105.9 ps at SS and 61.5 ps at
+FF over every clock pin) to 50 and 30 ps, and with it the hold cells that the spread costs.
+Its decisions, with the review's rows R21 to R25 (Waterbuck-MCP design review, Release 2.2
+clock tree):
+
+- The spread's cause is found first, from the arrivals by group: free-clock registers, the
+  registers below each root gate by the number of gates above them, the SRAM clock pins,
+  the port registers and the stall flop (``make clock-groups``). The fix follows from that
+  report, not from the tree builder's settings tried in turn.
+- Where gating levels cause it, early groups get their delay where their branch leaves the
+  trunk, and late groups a shorter path along the data flow.
+- The root gates keep their place and their early clock, and the stall path from the stall
+  flop to the worst root gate's enable keeps at least 100 ps of setup at SS.
+- Each SRAM clock pin stays on its root gate's own net (``u_gate_ref`` or ``u_gate_blend``),
+  above every gate that synthesis added (R21), with delay on its branch so that it matches
+  its registers less an offset sized from the hold check at FF; the write setup at SS is
+  confirmed on the same typical view, and both are estimates (R24).
+- The hold repair's margin at FF is 5 ps plus the measured gap between the flow and sign-off
+  (R22); the port-bit delays stay.
+- The port registers' arrival is reported before and after, the views are written again and
+  their port arcs compared with release 2.1's, and the integration notes give the new
+  insertion delay (R23). Clock power is bound by the sustained power budget (R25).
+
+What the report showed, and so what was built (Waterbuck-MCP runs, Release 2.2):
+
+- The gating levels are balanced already: every group lies within 11 ps of the mean at SS
+  and is 6 to 9 buffers deep. The spread lies between the 1,937 synthesis gates' subtrees
+  within each group (the tree builder's own 28 ps, about 43 ps once routed), and in each
+  pin's early and late arrival, which the ±5% derate and the slower late edges put about
+  45 ps apart at SS and 27 ps at FF. A tree with no spread at all would read about that on
+  the clock report, so the 50 and 30 ps budgets leave the tree itself about 5 and 3 ps. Three
+  attempts at the spread did not close it, and the tree builder's settings stay release 2.1's.
+- SRAM clock branches. Each SRAM's clock pin is fed through a branch of ``BUFx12f`` cells
+  that leaves the buffer tree below its root gate, or the root gate's own net, at the
+  latest level at which hold at FF into the macro keeps 18 ps on the placement's wires (the
+  repair's 7 ps and about 10 ps that routing took in a trial), with as many buffers along
+  the way as give the most hold, up to one every 20 um. A root gate that feeds a branch
+  from its own net becomes an ``ICGx4`` of the same function, since the branch loads it.
+- Port budgets on routed wires. The routed repair reads the constraints again once the
+  route is extracted, so that the port budgets count from the extracted mean arrival, as
+  at sign-off. On release 2.1 it counted them from the placement, and sign-off read hold at
+  FF 3.0 ps below its figure. The hold margin is 7 ps: 5 ps and the 1.3 ps gap measured
+  afterwards, rounded up.
+- Stall path margin. The repairing stages time the root gates' enables with a setup
+  uncertainty of 102 ps in place of 27, so that the repair's 25 ps there stand for 100 ps at
+  sign-off. The finish and sign-off time the constraints as written.
+- Delay cells in hold repair were tried and left out. Allowed to take ``HB1xp67`` to
+  ``HB4xp67`` as well as buffers, the hold repairs used 61 fewer cells, but sustained power
+  rose by 0.24 mW, over the budget, since the delay cells sit on paths that switch in the
+  workload. The option stays in the flow, unset.
+
 Power grid
 ----------
 
