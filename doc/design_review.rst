@@ -339,7 +339,7 @@ Release 2.2 clock tree
 
 The plan of release 2.2 (Waterbuck-MCP plan, Release 2.2 clock tree of the derivative) was
 reviewed against the requirements and release 2.1's layout. That review numbers its rows
-R21 to R25. Runs ``l3-6`` to ``l3-12`` are those of the run record; ``l3-11`` is the
+R21 to R25. Runs ``l3-6`` and ``l3-8`` to ``l3-12`` are those of the run record; ``l3-11`` is the
 layout of release 2.2.
 
 .. list-table::
@@ -372,7 +372,7 @@ layout of release 2.2.
      - The 3 ps came from the routed repair counting the port budgets from the placement's
        wires; it now reads them on the extracted wires. The margin is 5 ps plus the gap
        measured after that (1.3 ps on ``l3-8``), 7 ps. The port-bit delays stay (373).
-     - sign-off hold at FF in both modes on ``l3-6`` to ``l3-12``; hold cells by kind
+     - sign-off hold at FF in both modes on ``l3-6``, ``l3-8``, ``l3-9``, ``l3-11`` and ``l3-12``; hold cells by kind
        before and after
    * - R23
      - The port registers hang on the trunk and are likely the early group. Closing the
@@ -394,7 +394,7 @@ layout of release 2.2.
      - medium
      - Each branch is sized from the hold check at FF on the placement's wires (18 ps),
        and the write setup at SS is reported on the same view; both are estimates.
-     - hold at FF on the SRAM pins and hold cells on SRAM pins on ``l3-6`` to ``l3-12``
+     - hold at FF on the SRAM pins and hold cells on SRAM pins on ``l3-6`` and ``l3-8`` to ``l3-12``
        (12 remain on ``ref[1].east``'s ``wd_in``, against 114 on release 2.1)
    * - R25
      - The plan allowed clock power to rise by 0.76 mW (to 8.36 mW) but sustained
