@@ -7,7 +7,7 @@ SHELL := bash
 # Release 1.0 (LANES = 2) and the three-lane derivative are hardened from the same RTL.
 # LEVEL picks one, and the files of a level other than release 1.0 carry its suffix: the
 # design json, the flow settings read over flow/config.mk, and the committed views.
-LEVELS := waterbuck_mcp waterbuck_mcp_l3
+LEVELS := waterbuck_mcp waterbuck_mcp_l3 waterbuck_mcp_l3_eco
 LEVEL ?= waterbuck_mcp
 ifneq ($(words $(filter $(LEVEL),$(LEVELS))),1)
 $(error LEVEL is one of $(LEVELS), not "$(LEVEL)")
@@ -15,7 +15,15 @@ endif
 LEVEL_SUFFIX := $(patsubst waterbuck_mcp%,%,$(LEVEL))
 DESIGN_JSON := design$(LEVEL_SUFFIX).json
 CONFIG := signoff/$(LEVEL).toml
-LEVEL_SETTINGS := $(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk)
+
+# ECO LEVELS
+# A level whose name ends in _eco is a metal-only change of the frozen level before it. Its
+# RTL and bench are the frozen level's with the patches of eco/ applied to a copy, and its
+# layout is the frozen level's final database with the patch script of eco/. It keeps the
+# frozen level's settings.
+FROZEN_LEVEL := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
+FROZEN_SUFFIX := $(patsubst waterbuck_mcp%,%,$(FROZEN_LEVEL))
+LEVEL_SETTINGS := $(if $(FROZEN_LEVEL),flow/config$(FROZEN_SUFFIX).mk,$(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk))
 COMMITTED_VIEWS := views$(LEVEL_SUFFIX)
 # The derivative's top holds the design as u_core, so its instance names start with that.
 INSTANCE_PREFIX := $(if $(LEVEL_SUFFIX),u_core.)
@@ -32,8 +40,15 @@ SDC_SHIFT := constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # A derivative builds the RTL of design.json under its own top, so its file list must be
-# that of design.json with the top added last.
-ifneq ($(LEVEL_SUFFIX),)
+# that of design.json with the top added last. An ECO level lists the frozen level's files
+# in its patched copy.
+ECO_SOURCE := build/$(LEVEL)/source
+ifneq ($(FROZEN_LEVEL),)
+FROZEN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design$(FROZEN_SUFFIX).json"))["files"]))')
+ifneq ($(RTL_FILES),$(addprefix $(ECO_SOURCE)/,$(FROZEN_FILES)))
+$(error $(DESIGN_JSON) must list the files of design$(FROZEN_SUFFIX).json in $(ECO_SOURCE))
+endif
+else ifneq ($(LEVEL_SUFFIX),)
 BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifneq ($(RTL_FILES),$(BASE_FILES) rtl/$(LEVEL).sv)
 $(error $(DESIGN_JSON) must list the files of design.json and then rtl/$(LEVEL).sv)
@@ -54,8 +69,26 @@ LINT_RULES = $(firstword $(wildcard lint/$(LEVEL).vlt) lint/waterbuck_mcp.vlt)
 lint:
 	verilator --lint-only -Wall --top-module $(DESIGN_TOP) $(LINT_RULES) $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) -v tb/scan_clock_gates.sv
 
-bench:
+bench: $(if $(FROZEN_LEVEL),eco-source)
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
+
+# PATCHED COPY
+# The frozen RTL and bench with the ECO's patches. A file is rewritten only where its
+# content changes, so the stages that read it keep their stamps.
+ECO_PATCHES := eco/id_rtl.patch eco/id_bench.patch
+.PHONY: eco-source
+eco-source:
+	@rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE).new/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	@cd $(ECO_SOURCE).new && find . -type f | sort | while read -r file; do \
+		cmp -s $$file ../source/$$file || { mkdir -p ../source/$$(dirname $$file); cp $$file ../source/$$file; echo "patched copy: $$file"; }; \
+	done
+	@rm -rf $(ECO_SOURCE).new
+
+ifneq ($(FROZEN_LEVEL),)
+$(RTL_FILES): eco-source
+endif
 
 # FLOW
 include tools/tools.mk

@@ -466,8 +466,37 @@ IDLE and BUSY transfers get an OKAY response and do nothing.
    * - 0x014
      - ``ID``
      - RO
+     - see below
+     - bits 7:0 ``METAL_REVISION``, bits 15:8 ``LANES_MINUS_ONE``, bits 31:16 ``IDENTIFIER``
+       (0x5742)
+
+``ID`` tells the macros apart. ``IDENTIFIER`` names the block, ``LANES_MINUS_ONE`` gives the
+number of filter lanes less one, and ``METAL_REVISION`` counts the metal-only changes made
+to a macro's layout, starting from 0. The lane count sets the cycles per sub-block and the
+beat spacing at the east port (see Throughput and Beat spacing at 3 lanes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ``ID``
+     - lanes
+     - metal revision
+   * - ``waterbuck_mcp`` (release 1.0)
      - 0x5742_0100
-     - block identifier and version
+     - 2
+     - 0
+   * - ``waterbuck_mcp_l3`` (release 2.2)
+     - 0x5742_0100
+     - 2 as read, 3 built
+     - 0
+   * - ``waterbuck_mcp_l3`` with metal revision 1 (release 2.3)
+     - 0x5742_0201
+     - 3
+     - 1
+
+Release 2.2 of the three-lane macro predates these fields and reads as release 1.0's block,
+so software that must tell the two apart needs release 2.3.
 
 ``STATUS`` bits 1 to 4, ``ERROR``, ``ERROR_POS`` and ``COUNT`` are copies of core state.
 The core sends them to the fabric side over and over by a request and acknowledge
