@@ -86,3 +86,14 @@ eco-patch-check: $(FROZEN_BUILD)/6_final.odb
 			echo "FAIL $$patch: stopped without \"$$expected\""; tail -5 $$work/patch.log; status=1; \
 		fi; \
 	done; exit $$status
+
+# READ-DATA PATHS
+# Worst setup at SS and hold at FF into each hrdata register, before and after the patch.
+.PHONY: eco-paths
+eco-paths: $(BUILD)/6_final.odb $(FROZEN_BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	for build in $(FROZEN_BUILD) $(BUILD); do \
+		$(ECO_ENV) PATHS_BUILD=$(abspath .)/$$build $(LAYPNR) -threads $(THREADS) -exit eco/paths.tcl \
+			> $(BUILD)/reports/hrdata_paths_$$(basename $$build).log 2>&1 || exit 1; \
+		echo "=== $$build"; sed -n '/^register/,$$p' $(BUILD)/reports/hrdata_paths_$$(basename $$build).log; \
+	done
