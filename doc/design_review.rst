@@ -406,3 +406,65 @@ layout of release 2.2.
        reported against release 2.1's.
      - ``make power`` idle and workload on ``l3-8``, ``l3-11`` and ``l3-12``; the sign-off command's power figure
 
+
+Release 2.3 metal-only change
+-----------------------------
+
+The plan of release 2.3 (Waterbuck-MCP plan, Release 2.3 metal-only change of the
+derivative) was reviewed against the requirements and the project at release 2.2, with
+cases worked across the whole design. That review numbers its rows R26 to R29. Run
+``eco-1`` is the ECO's layout, and ``eco-drc`` its further DRC draws (Waterbuck-MCP runs,
+Release 2.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - The first plan changed the derivative's own RTL, bench and sign-off configuration and
+       built release 2.2 from a flow parameter. CI's equivalence step builds its reference
+       from the committed RTL with no parameter, so every landing would fail it, or prove the
+       placed netlist against RTL that is not the committed one. An ID parameter would also
+       edit release 1.0's sources and the bench, and the derivative's configuration would
+       stop judging release 2.2.
+     - high
+     - Release 2.2 stays frozen. The RTL and bench changes are patches in ``eco/`` applied to
+       a copy, the ECO is a script on release 2.2's final database, and
+       ``waterbuck_mcp_l3_eco`` has its own configuration, with the locked limits of its name
+       and a ``[frozen]`` table against release 2.2's final DEF.
+     - CI on the landing; the byte-for-byte rebuild of releases 1.0 and 2.2 in ``rel-7``; the
+       ECO's ``lock``, ``frozen`` and ``equiv`` checks in ``eco-1``
+   * - R27
+     - Every spare cell and every spare tie net is dont_touch, so the patch's first edit,
+       cutting a spare input from its tie net, stops with a dont_touch error before any change.
+     - high
+     - The patch step clears dont_touch on each spare that it uses and each tie net that it
+       cuts, makes the edits and sets it again. The other spares keep it, and the step checks
+       that the set of dont_touch cells and nets is the same before and after.
+     - the patch step's log in ``eco-1``; ``make eco-patch-check``; the spare list before and
+       after
+   * - R28
+     - An incremental route of a routed database moves neighbouring nets and clock trunks
+       whatever their wire type. ``[frozen] clock_tree`` judges the tree's cells and sinks,
+       not its wires, so it would pass while clock wires moved, with hold at FF only 1.3 ps
+       above its 5 ps floor and the stall path 9.4 ps above its 100 ps.
+     - high
+     - Every other net, the clock nets included, is held as special wiring in a scratch
+       session while only the patched nets are routed, and their wiring is spliced into the
+       patched DEF, whose other nets must equal release 2.2's. The untouched layers are listed
+       under ``[frozen] layers``, and setup, hold at FF, the stall path and the insertion
+       delay are given before and after.
+     - the splice's check and the ``frozen`` check in ``eco-1``; sign-off slack and the clock
+       report before and after
+   * - R29
+     - The DRC deck runs on a draw of the die's windows (59 of 294), so a run can pass without
+       reading the few windows where the new metal lies.
+     - medium
+     - Further seeds are run until every window that a patched net's wiring crosses has been
+       drawn, and those windows and seeds are recorded with the result.
+     - ``eco-drc``, with ``scripts/drc_windows.py --nets`` on the patched nets

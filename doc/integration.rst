@@ -621,6 +621,50 @@ so a receiver sees twice the peak beat rate (Waterbuck-MCP interface specificati
 spacing at 3 lanes). The pins lie on the same edges but at positions of the larger
 outline, so the chip's routing to the block must be taken from ``views_l3/``.
 
+Metal revision 1 (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is release 2.2's layout with one change in metal only: ``ID`` reads 0x5742_0201
+(three lanes, metal revision 1) in place of 0x5742_0100 (Waterbuck-MCP interface
+specification, Registers). No cell was added, removed, moved or resized, so the outline,
+pins, pin order, cells, fill, clock tree, scan chains and supplies are release 2.2's, and a
+top can swap the GDS and the views of ``views_l3_eco/`` for those of ``views_l3/``. The
+macro keeps the name ``waterbuck_mcp_l3``.
+
+The change takes five spare gates of cluster ``spare_0_3`` (lower-left corner 61.236,
+14.580 um), about 10 um above the read-data registers. Ten nets were routed again, on M2 and
+M3 alone, and two nets that lost their only load were removed. The masks of the revision are
+M1, V1, M2, V2 and M3. V3 to V9, M4 to M9 and the pad layer are release 2.2's, which the
+sign-off command's ``[frozen] layers`` check confirms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - function in the patch
+   * - ``spare_0_3_invx2_0`` (``INVx2``)
+     - ``id_read``, high while an accepted, legal read of ``ID`` is in its address phase
+   * - ``spare_0_3_nand2x1_0`` (``NAND2x1``)
+     - next ``hrdata[0]``: the old value or ``id_read``
+   * - ``spare_0_3_invx1_0`` (``INVx1``)
+     - the old next ``hrdata[9]``, inverted
+   * - ``spare_0_3_nand2x1_1`` (``NAND2x1``)
+     - next ``hrdata[9]``: the old value or ``id_read``
+   * - ``spare_0_3_nor2x1_0`` (``NOR2x1``)
+     - next ``hrdata[8]``: the old value and not ``id_read``
+
+Against ``views_l3/``, the abstract has the same outline, pins and obstructions (its supply
+pins are listed first), the insertion delay of both clocks in the models is unchanged, and
+every core port's arcs are unchanged. The AHB inputs' setup arcs are longer, by 29 ps at SS
+on the mean and 65 ps for ``hwdata``, whose path into ``hrdata[0]`` now passes the patch,
+and 8 and 29 ps at FF; ``haddr``'s hold arcs are up to 28 ps shorter, and ``hclk``'s minimum
+period in the SS model is 5.4 ps longer. All stay far inside the AHB budgets of 1.25 ns.
+
+Left for later changes: 457 spare gates and flops in the 42 clusters, each cluster with its
+tie cell. ``spare_0_3`` keeps a ``NOR2x1``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` and its two
+scan flops, and the other 41 clusters are whole. The used spares and their cluster's tie
+net keep dont_touch.
+
 Spare cells
 ~~~~~~~~~~~
 

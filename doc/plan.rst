@@ -1506,6 +1506,53 @@ What the report showed, and so what was built (Waterbuck-MCP runs, Release 2.2):
   rose by 0.24 mW, over the budget, since the delay cells sit on paths that switch in the
   workload. The option stays in the flow, unset.
 
+Release 2.3 metal-only change of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's ``ID`` reads 0x5742_0100, release 1.0's value, so software cannot tell the
+three-lane macro from the two-lane one, though their cycles per sub-block and beat spacing
+differ. The interface specification now divides ``ID`` into an identifier, the lane count
+less one and a metal revision (Waterbuck-MCP interface specification, Registers), in which
+0x5742_0100 reads as two lanes and metal revision 0. Release 2.3 gives the derivative
+0x5742_0201, three lanes and metal revision 1, as a change in metal only on release 2.2's
+routed layout, made with the spare cells that release 2.1 placed. Its decisions, with the
+review's rows R26 to R29 (Waterbuck-MCP design review, Release 2.3 metal-only change):
+
+- Release 2.2 stays frozen (R26). ``waterbuck_mcp_l3``'s RTL, bench, flow, settings,
+  constraints, views and configuration are unchanged, so release 2.2's and release 1.0's
+  databases rebuild byte for byte. The change is the level ``waterbuck_mcp_l3_eco``: the
+  RTL change and the bench's ID check are patches in ``eco/``, which make applies to a copy
+  (``make eco-source``), and the synthesis of that copy is the reference netlist of the
+  equivalence check. The level has its own sign-off configuration with the locked limits of
+  its name (no cell added, removed, moved or resized) and a ``[frozen]`` table against
+  release 2.2's final DEF.
+- The changed cone is found by equivalence of release 2.2's synthesized netlist with the
+  patched copy's (``make eco-cone``), then mapped by hand onto spare gates of the cluster
+  nearest the read-data registers, in ``eco/id_change.tcl``, which names each spare and each
+  connection. No flop is taken, so the scan chains stay release 2.2's.
+- The patch step (``eco/patch.tcl``) stops on a cell that is not a free spare, on a spare
+  flop and on a spare pin already used (``make eco-patch-check`` shows each). It clears
+  dont_touch on each spare that it uses and each tie net that it cuts, makes the edits and
+  sets it again, and checks that the dont_touch set is unchanged (R27). Each used input is
+  cut from its tie net before it is connected.
+- Only the patched nets are routed (R28). A scratch session read from the patched DEF
+  turns the wiring of every other net, the clock nets included, into special wiring in
+  place, routes the patched nets on M2 and M3, the layers that the wiring they replace
+  used, and ``eco/splice.py`` puts their wiring into the patched DEF. The splice stops
+  unless every other net, the cells, pins, special nets and vias equal release 2.2's.
+- Setup at SS, TT and FF, hold at SS and FF in both modes, the stall path and the insertion
+  delay of both clocks are given before and after, with the patched ``hclk`` paths.
+- DRC seeds are drawn until every window that a patched net crosses has been checked (R29).
+
+What was built (Waterbuck-MCP runs, Release 2.3): the changed cone is the next state of
+``hrdata[0]``, ``[8]`` and ``[9]``, and the existing net that selects an ``ID`` read in
+release 2.2's netlist serves as the select term. Five gates of cluster ``spare_0_3`` (two
+``NAND2x1``, a ``NOR2x1``, ``INVx1`` and ``INVx2``) map it, ten nets are routed again on M2
+and M3 and two nets that lost their load are removed, so the revision's masks are M1, V1,
+M2, V2 and M3. Setup at SS moved by 0.01 ps, hold, the stall path, the insertion delays,
+power and drop not measurably, and the patched ``hclk`` paths keep over 600 ps of setup at
+SS and 20 ps of hold at FF.
+
 Power grid
 ----------
 

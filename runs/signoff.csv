@@ -63,3 +63,35 @@ waterbuck_mcp_l3,setup_slack_ns,0.033369
 waterbuck_mcp_l3,synth_cells,43943
 waterbuck_mcp_l3,timed_endpoints,67152
 waterbuck_mcp_l3,wire_length_um,436046
+waterbuck_mcp_l3_eco,bench_cycles,4043
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_after_valid,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_high,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_low_1_of_3,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_low_2_of_4,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_low_3_of_4,328
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_random,572.8
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_toggle,246
+waterbuck_mcp_l3_eco,bench_cycles_per_subblock_vstep2,406
+waterbuck_mcp_l3_eco,bench_idle_end_ns,20066.1
+waterbuck_mcp_l3_eco,bench_idle_start_ns,65.7
+waterbuck_mcp_l3_eco,bench_lanes,3
+waterbuck_mcp_l3_eco,bench_vstep2_end_ns,2377.4
+waterbuck_mcp_l3_eco,bench_vstep2_start_ns,935.3
+waterbuck_mcp_l3_eco,bench_workload_end_ns,2782.3
+waterbuck_mcp_l3_eco,bench_workload_start_ns,1034.7
+waterbuck_mcp_l3_eco,cell_area_um2,9183.62
+waterbuck_mcp_l3_eco,core_area_um2,27395.8
+waterbuck_mcp_l3_eco,cycles_per_subblock_at_2_lanes,369
+waterbuck_mcp_l3_eco,cycles_per_subblock_vstep2_at_2_lanes,609
+waterbuck_mcp_l3_eco,die_area_um2,28874.1
+waterbuck_mcp_l3_eco,excepted_endpoints,192
+waterbuck_mcp_l3_eco,exceptions,11
+waterbuck_mcp_l3_eco,hold_slack_ns,0.006262
+waterbuck_mcp_l3_eco,max_delays_ns,0.888
+waterbuck_mcp_l3_eco,period_ns,0.888
+waterbuck_mcp_l3_eco,power_mw,52.0617
+waterbuck_mcp_l3_eco,setup_slack_ns,0.033358
+waterbuck_mcp_l3_eco,synth_cells,44027
+waterbuck_mcp_l3_eco,timed_endpoints,67152
+waterbuck_mcp_l3_eco,wire_length_um,436145
