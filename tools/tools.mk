@@ -60,14 +60,19 @@ FLOW_FILES := $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) flow/config.mk
 # The views' hook is sourced by no stage either.
 STAGE_HOOKS := $(filter-out tools/hooks/views.tcl,$(wildcard tools/hooks/*.tcl))
 
+# A level's own stage script (LEVEL_FLOW, from the Makefile) stands in for flow/'s of the
+# same name, and the committed files that its settings name (LEVEL_FLOW_INPUTS) are hashed
+# with the flow's.
+stage_script = $(firstword $(filter %/$(1).tcl,$(LEVEL_FLOW)) flow/$(1).tcl)
+
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,DATABASE)
 define layout_stage
-$(BUILD)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_FILES) $(STAGE_HOOKS) FORCE
+$(BUILD)/$(1).sha: $(3) $(call stage_script,$(2)) $(FLOW_FILES) $(LEVEL_FLOW) $(LEVEL_FLOW_INPUTS) $(STAGE_HOOKS) FORCE
 	$$(call write_stamp,$(1),"$$(LAYPNR_VERSION)")
 
 $(BUILD)/$(4).odb: $(BUILD)/$(1).sha
 	@mkdir -p $(BUILD)/logs
-	$(STAGE_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(4).log
+	$(STAGE_ENV) $(LAYPNR) -threads $(THREADS) -exit $(call stage_script,$(2)) 2>&1 | tee $(BUILD)/logs/$(4).log
 	@test -s $$@ && test -s $(BUILD)/$(4).def
 
 .PHONY: $(1)
