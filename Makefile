@@ -6,8 +6,9 @@ SHELL := bash
 # LEVELS
 # Release 1.0 (LANES = 2) and the three-lane derivative are hardened from the same RTL.
 # LEVEL picks one, and the files of a level other than release 1.0 carry its suffix: the
-# design json, the flow settings read over flow/config.mk, and the committed views.
-LEVELS := waterbuck_mcp waterbuck_mcp_l3 waterbuck_mcp_l3_eco
+# design json, the flow settings read over flow/config.mk, the committed views and, where
+# the level has one, its own functional constraints.
+LEVELS := waterbuck_mcp waterbuck_mcp_l3 waterbuck_mcp_l3_eco waterbuck_mcp_l3_1g25
 LEVEL ?= waterbuck_mcp
 ifneq ($(words $(filter $(LEVEL),$(LEVELS))),1)
 $(error LEVEL is one of $(LEVELS), not "$(LEVEL)")
@@ -25,6 +26,11 @@ FROZEN_LEVEL := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
 FROZEN_SUFFIX := $(patsubst waterbuck_mcp%,%,$(FROZEN_LEVEL))
 LEVEL_SETTINGS := $(if $(FROZEN_LEVEL),flow/config$(FROZEN_SUFFIX).mk,$(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk))
 COMMITTED_VIEWS := views$(LEVEL_SUFFIX)
+# A level other than release 1.0 may hold stage scripts of its own in flow$(LEVEL_SUFFIX)/,
+# which stand in for flow/'s of the same name. The committed abstract that its settings name
+# as PIN_SHAPES_LEF is an input of its stages.
+LEVEL_FLOW := $(if $(LEVEL_SUFFIX),$(wildcard flow$(LEVEL_SUFFIX)/*.tcl))
+LEVEL_FLOW_INPUTS := $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^PIN_SHAPES_LEF *= *//p' $(LEVEL_SETTINGS)))
 # The derivative's top holds the design as u_core, so its instance names start with that.
 INSTANCE_PREFIX := $(if $(LEVEL_SUFFIX),u_core.)
 
@@ -35,15 +41,26 @@ THREADS ?= 4
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_MODELS = $(wildcard tb/macros/*.v)
-SDC_FUNC := constraints/func.sdc
+SDC_FUNC := $(firstword $(wildcard constraints/func$(LEVEL_SUFFIX).sdc) constraints/func.sdc)
 SDC_SHIFT := constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # A derivative builds the RTL of design.json under its own top, so its file list must be
 # that of design.json with the top added last. An ECO level lists the frozen level's files
-# in its patched copy.
+# in its patched copy. A speed grade lists its base level's files, each taken from the
+# grade's own RTL folder (rtl$(LEVEL_SUFFIX)/) where a file of that name stands there, so
+# that the base level's files stay as they are.
 ECO_SOURCE := build/$(LEVEL)/source
-ifneq ($(FROZEN_LEVEL),)
+GRADE_BASE_waterbuck_mcp_l3_1g25 := waterbuck_mcp_l3
+GRADE_BASE := $(GRADE_BASE_$(LEVEL))
+GRADE_RTL := rtl$(LEVEL_SUFFIX)
+ifneq ($(GRADE_BASE),)
+BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design$(patsubst waterbuck_mcp%,%,$(GRADE_BASE)).json"))["files"]))')
+GRADE_FILES := $(foreach file,$(BASE_FILES),$(if $(wildcard $(GRADE_RTL)/$(notdir $(file))),$(GRADE_RTL)/$(notdir $(file)),$(file)))
+ifneq ($(RTL_FILES),$(GRADE_FILES))
+$(error $(DESIGN_JSON) must list the files of the base level's design file, from $(GRADE_RTL)/ where one stands there)
+endif
+else ifneq ($(FROZEN_LEVEL),)
 FROZEN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design$(FROZEN_SUFFIX).json"))["files"]))')
 ifneq ($(RTL_FILES),$(addprefix $(ECO_SOURCE)/,$(FROZEN_FILES)))
 $(error $(DESIGN_JSON) must list the files of design$(FROZEN_SUFFIX).json in $(ECO_SOURCE))
