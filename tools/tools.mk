@@ -140,7 +140,7 @@ gds: $(BUILD)/6_final.gds
 
 # Insertion delay and skew of each clock at every mode and corner, on the extracted layout.
 clocks: $(BUILD)/6_final.odb
-	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS)
+	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --sdc-func $(SDC_FUNC) --threads $(THREADS)
 
 # SIGN-OFF RUN
 # The hand-off views are cut first, because the sign-off command compares the committed
@@ -158,7 +158,7 @@ signoff-level: $(BUILD)/6_final.gds views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
 	command_pid=$$!; \
 	$(VIEWS_CHECK) || status=1; \
-	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --threads $(THREADS) || status=1; \
+	python3 scripts/clock_report.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --sdc-func $(SDC_FUNC) --threads $(THREADS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	wait $$command_pid || status=1; \
 	echo "=== sign-off command ($(SIGNOFF_OUT).log)"; cat $(SIGNOFF_OUT).log; \
