@@ -17,4 +17,4 @@ lane-size:
 # both modes at SS and FF.
 clock-groups:
 	python3 scripts/clock_groups.py $(BUILD)/6_final.def --spef $(BUILD)/6_final.spef --modes "func shift" \
-		--platform $(PLATFORM_DIR) --threads $(THREADS)
+		--sdc-func $(SDC_FUNC) --platform $(PLATFORM_DIR) --threads $(THREADS)

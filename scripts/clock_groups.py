@@ -187,7 +187,7 @@ def session_text(args, mode, corner):
             .replace("@LIB_DIR@", os.path.join(platform, "lib/NLDM"))
             .replace("@CORNER@", CORNERS[corner])
             .replace("@DEF@", os.path.abspath(args.def_file))
-            .replace("@SDC@", os.path.abspath(MODES[mode]))
+            .replace("@SDC@", os.path.abspath(args.sdc_func if mode == "func" else MODES[mode]))
             .replace("@PLATFORM@", platform)
             .replace("@PARASITICS@", parasitics))
 
@@ -273,6 +273,7 @@ def main():
     parser.add_argument("--stall", default="u_core.u_pred_out.stall_q*")
     parser.add_argument("--derate", type=float, default=0.05)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--sdc-func", default=MODES["func"], help="functional constraints of the level")
     parser.add_argument("--pins", help="write every pin's row to this file")
     args = parser.parse_args()
 

@@ -104,7 +104,7 @@ def session_text(args, mode, corner):
             .replace("@LIB_DIR@", os.path.join(platform, "lib/NLDM"))
             .replace("@CORNER@", CORNERS[corner])
             .replace("@DEF@", os.path.abspath(args.def_file))
-            .replace("@SDC@", os.path.abspath(MODES[mode]))
+            .replace("@SDC@", os.path.abspath(args.sdc_func if mode == "func" else MODES[mode]))
             .replace("@PLATFORM@", platform)
             .replace("@PARASITICS@", parasitics))
 
@@ -241,6 +241,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--sdc-func", default=MODES["func"], help="functional constraints of the level")
     args = parser.parse_args()
 
     print("Clock arrivals at the clock pins (ps). A clock with SRAM clock pins gets a second row, registers,\n"
