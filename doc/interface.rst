@@ -28,7 +28,7 @@ Ports
      - ``clk``
      - in
      - 1
-     - core clock, 888 ps
+     - core clock, 888 ps (800 ps for the 1.25 GHz grade of the three-lane macro)
    * - south
      - ``rst_n``
      - in
@@ -417,6 +417,12 @@ With both references at unit vertical step a sub-block takes 23 periods of 16 cy
 and windows are ready. At the 2x vertical step it takes 38 periods, 608 cycles. No step up
 to 1024 takes more than 23 periods, and no pair of steps more than 38.
 
+The three-lane macro takes 246 cycles per sub-block at unit step and 406 at the 2x vertical
+step in the bench (at most 253 and 413). Its 1.25 GHz grade takes the same cycles at 800
+ps: 324.8 ns at the 2x vertical step, within the 337.4 ns of 380 cycles at 888 ps. The
+grade changes nothing else at the ports: the same pins, the same port delays in
+picoseconds, and the same ``hclk``.
+
 Registers (AHB-Lite, ``hclk``)
 ------------------------------
 
@@ -467,13 +473,20 @@ IDLE and BUSY transfers get an OKAY response and do nothing.
      - ``ID``
      - RO
      - see below
-     - bits 7:0 ``METAL_REVISION``, bits 15:8 ``LANES_MINUS_ONE``, bits 31:16 ``IDENTIFIER``
-       (0x5742)
+     - bits 3:0 ``METAL_REVISION``, bits 7:4 ``BASE_REVISION``, bits 15:8
+       ``LANES_MINUS_ONE``, bits 31:16 ``IDENTIFIER`` (0x5742)
 
 ``ID`` tells the macros apart. ``IDENTIFIER`` names the block, ``LANES_MINUS_ONE`` gives the
-number of filter lanes less one, and ``METAL_REVISION`` counts the metal-only changes made
-to a macro's layout, starting from 0. The lane count sets the cycles per sub-block and the
-beat spacing at the east port (see Throughput and Beat spacing at 3 lanes).
+number of filter lanes less one, ``BASE_REVISION`` counts the new mask sets of a macro of
+the same name and function (a speed grade, say), starting from 0, and ``METAL_REVISION``
+counts the metal-only changes made to a base revision's layout, starting from 0. The lane
+count sets the cycles per sub-block and the beat spacing at the east port (see Throughput
+and Beat spacing at 3 lanes).
+
+Release 2.3 defined bits 7:0 as one metal revision. Every ``ID`` shipped before the split
+has a metal revision below 16 and base revision 0, so each reads the same in the split
+fields. A metal-only change of the 1.25 GHz grade reads 0x5742_0211, which no layout of
+release 2.3's base can read.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +494,28 @@ beat spacing at the east port (see Throughput and Beat spacing at 3 lanes).
    * - macro
      - ``ID``
      - lanes
+     - base revision
      - metal revision
    * - ``waterbuck_mcp`` (release 1.0)
      - 0x5742_0100
      - 2
      - 0
+     - 0
    * - ``waterbuck_mcp_l3`` (release 2.2)
      - 0x5742_0100
      - 2 as read, 3 built
      - 0
+     - 0
    * - ``waterbuck_mcp_l3`` with metal revision 1 (release 2.3)
      - 0x5742_0201
      - 3
+     - 0
      - 1
+   * - ``waterbuck_mcp_l3`` at 1.25 GHz, base revision 1 (release 3.0)
+     - 0x5742_0210
+     - 3
+     - 1
+     - 0
 
 Release 2.2 of the three-lane macro predates these fields and reads as release 1.0's block,
 so software that must tell the two apart needs release 2.3.
