@@ -114,3 +114,8 @@ VIEW_INPUTS_ONE_BY_ONE = 1
 # DROP-IN PINS
 # After the floorplan, every signal pin takes its shape in release 2.2's committed abstract.
 PIN_SHAPES_LEF = views_l3/waterbuck_mcp_l3.lef
+
+# STALL CONE
+# The threshold recovery (flow_l3_1g25/recover.tcl) leaves out every cell between the stall
+# flop and the root gates' enables, so the stall path keeps what the repair gave it.
+STALL_FLOP = u_core.u_pred_out.stall_q*
