@@ -468,3 +468,94 @@ Release 2.3).
      - Further seeds are run until every window that a patched net's wiring crosses has been
        drawn, and those windows and seeds are recorded with the result.
      - ``eco-drc``, with ``scripts/drc_windows.py --nets`` on the patched nets
+
+
+Release 3.0 speed grade
+-----------------------
+
+The plan of release 3.0 (Waterbuck-MCP plan, Release 3.0 speed grade of the derivative)
+was reviewed against the requirements and the project at release 2.3, with cases worked
+across the whole design. That review numbers its rows R30 to R35. Runs ``g-1`` and ``g-2``
+are the grade's layouts, ``g-drc`` their further DRC draws, and ``rel-8`` the release run
+(Waterbuck-MCP runs, Release 3.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - The plan read release 2.2's worst paths, which its recovery had parked at its 30 ps
+       margin, and froze the RTL at placed setup within 5% of the period (-40 ps). On the
+       derivative's first layout (``l3-1``, no recovery, 14% SLVT) the V2 and H2 product
+       trees and ``ref_valid`` into the input FIFO's ready would read -61, -55 and -54 ps at
+       800 ps, and setup gained only about 40 ps from placement to sign-off, so RTL frozen
+       at -40 ps lands near +1 ps against +25.
+     - high
+     - The path classes come from the grade's own 800 ps synthesis and placement with the
+       synthesis flavours and no recovery. The RTL freezes at about -15 ps placed (the budget
+       less the measured gain), detailed routing starts at about +20 ps at global route, and
+       the one allowed stage goes to the filter with the larger deficit, recorded with its
+       report line.
+     - ``scripts/path_classes.py`` on ``g-1``'s global placement; the global-route and
+       sign-off timing of ``g-1`` and ``g-2``
+   * - R31
+     - The plan took the stall path's +109.4 ps as a property of the tree and halved its
+       budget to +50 ps, with the stall flop's clock moved earlier. That figure is where the
+       repair stopped (the root gates' enables carry 102 ps of setup uncertainty in the
+       flow); ``l3-1`` had +250.5 ps before recovery. An earlier stall flop, which is the
+       ``pred_ready`` port register, widens the late spread to about 60 ps and pulls it out
+       of the port registers' window.
+     - medium
+     - The stall flop keeps its clock, the root gates' enables keep the 102 ps uncertainty,
+       the stall cone stays out of the threshold recovery, and the budget stays at least
+       +100 ps.
+     - ``make clock-groups`` stall path line before the recovery and on the final layout of
+       ``g-1`` and ``g-2``; the clock report's port registers and late spread
+   * - R32
+     - Port budgets by share of the period (400, 320, 360 ps) gave the block 45, 35 and 40 ps
+       more inside than the requirements' absolute delays, on a reason that no document
+       states, and a grade that passes its own sign-off could fail at the SoC beside
+       neighbours that keep their budgets.
+     - medium
+     - The grade keeps the requirements' 445, 355 and 400 ps, and the integration notes give
+       the neighbours' share at 1.25 GHz. Port logic moves behind the port registers where a
+       report needs it.
+     - the locked limits and ``constraints/func_l3_1g25.sdc``; the port classes of
+       ``scripts/path_classes.py``; sign-off slack
+   * - R33
+     - The same die at 54% (the floorplan check's band of 1.5%) leaves about 420 um2 of cell
+       area above the derivative's 8,464 um2, while an 800 ps synthesis upsizes and the plan
+       allows duplicated segment registers (about 350 um2) and a stage. The plan had
+       silently traded "54% at RTL freeze" for "the derivative's die".
+     - medium
+     - The outline stays the derivative's, sized at 54% at its freeze; the grade's
+       floorplan utilization is budgeted at most 56% (about 9,020 um2 of scan-inserted
+       cells), every change pays from it, and a grade that needs more lists the miss.
+     - the floorplan log's cell area and ``make floorplan-check``; ``scripts/cell_breakdown.py``
+       on the final layout
+   * - R34
+     - A fourth full level adds its bench, mutants and early flow to a CI that already takes
+       18 minutes, to about 30.
+     - low
+     - The grade's bench, coverage and mutants run in CI; the frozen levels' mutants move to
+       ``make signoff``, with CI checking their sources unchanged (``make released-check``),
+       and the README says so.
+     - CI's run time on the landing
+   * - R35
+     - A setting at the grade's top cannot keep earlier releases byte for byte: the top
+       module is release 2.2's frozen file and the ID is a constant of a file shared with
+       release 1.0. A later metal fix of a grade at 0x5742_0200 would read 0x5742_0201, the
+       value of release 2.3, under the same macro name. The M9 supply straps were promised
+       for the drop-in but the grid was allowed to change.
+     - low
+     - The grade's changed RTL is a folder of its own (``rtl_l3_1g25/``). The ID's low byte
+       splits into a base revision (bits 7:4) and a metal revision (bits 3:0), so the grade
+       reads 0x5742_0210 and every shipped ID reads the same. The grid stays release 2.2's,
+       and the grade's abstract, supply pins included, must equal release 2.2's.
+     - byte-for-byte rebuilds of 1.0, 2.2 and 2.3 in ``rel-8``; the bench's ID check; the
+       abstract compared with ``views_l3/``
