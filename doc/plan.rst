@@ -1553,6 +1553,73 @@ M2, V2 and M3. Setup at SS moved by 0.01 ps, hold, the stall path, the insertion
 power and drop not measurably, and the patched ``hclk`` paths keep over 600 ps of setup at
 SS and 20 ps of hold at FF.
 
+
+Release 3.0 speed grade of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four pipes cover 8K at 60 frames per second when a sub-block takes at most 380 cycles of
+888 ps, 337.4 ns. At the 2x vertical step the three-lane derivative takes 406 cycles, 360.5
+ns at 888 ps, so the pipe runs slower through a resolution switch that also scales
+vertically. At 800 ps (1.25 GHz) the same 406 cycles take 324.8 ns. Release 3.0 implements
+the derivative again at 800 ps as a drop-in replacement for release 2.2's macro: the level
+``waterbuck_mcp_l3_1g25``, top module ``waterbuck_mcp_l3``. Its decisions, with the review's
+rows R30 to R35 (Waterbuck-MCP design review, Release 3.0 speed grade):
+
+- Targets. ``clk`` at 800 ps at SS with the derivative's uncertainties (27 ps setup, 8 ps
+  hold) and derates (5%, SRAMs 10%); crossings and asynchronous inputs bounded by 800 ps;
+  ``hclk``, its port budgets and the shift mode unchanged. The interface budgets stay the
+  requirements' 445, 355 and 400 ps from the registers' mean clock arrival (R32), so the
+  block keeps 355, 445 and 400 ps of the 800 ps inside. IR analysis takes the SRAMs at
+  2.78 and 0.89 mW (the requirements' figures x 888/800). The sub-block time at the 2x
+  vertical step is a goal of at most 337.4 ns. Every other target holds as for the
+  derivative.
+- Function and the frozen releases (R35). The grade is a new mask set of the derivative's
+  function with release 2.3's ``ID`` change in its RTL. The ``ID``'s low byte splits into a
+  base revision (bits 7:4) and a metal revision (bits 3:0), and the grade reads 0x5742_0210.
+  Its one changed RTL file, ``ahb_regs.sv``, stands in ``rtl_l3_1g25/``, which its design
+  file lists in place of the derivative's; the Makefile checks that the list is otherwise
+  the derivative's. Its bench, ``tb_l3_1g25/``, is the locked bench with the ID-field check
+  at the grade's value. Releases 1.0, 2.2 and 2.3 keep every file: ``make released-check``
+  compares their RTL, bench, constraints, flow, settings and configuration with release
+  2.3's commit.
+- Drop-in footprint. The outline, macro places, power grid with its M9 straps, spare grid
+  and chain count are release 2.2's settings. The pin placer puts the south edge's ports by
+  the netlist, so the grade's floorplan stage (``flow_l3_1g25/floorplan.tcl``) runs the
+  derivative's and then sets every signal pin to its shape in release 2.2's committed
+  abstract. The sign-off configuration's ``[frozen]`` table keeps ports, pins, pin order and
+  outline against release 2.2's final DEF, and the grade's abstract must equal release
+  2.2's, supply pins included.
+- Path classes first (R30). The grade's first synthesis at 800 ps and its global placement
+  with the synthesis flavours, scan flops, clock gates, derates and uncertainty give the
+  failing endpoints at SS by class (``scripts/path_classes.py``): port paths by edge, SRAM
+  read data, the tap selects and product trees of H and V, the window and mask selects,
+  the blend, control, clock-gate enables and the stall path. Each class is fixed at its
+  cause: placement and the data flow first, then flavour and size (SLVT to the product
+  trees first, within 28% of cells), then RTL, each RTL change with the report line that
+  calls for it, and at most one stage added, to the filter with the larger deficit. The
+  RTL freezes once placed setup at SS reaches about -15 ps, and detailed routing starts
+  with no overflow and about +20 ps at global route.
+- Area (R33). The floorplan utilization of the grade is budgeted at most 56%, about 9,020
+  um2 of scan-inserted cells against the derivative's 8,464 um2; the die does not change.
+- Stall path (R31). The stall flop keeps its clock, the root gates' enables keep the
+  repair's setup uncertainty of 102 ps, and the grade's recovery stage
+  (``flow_l3_1g25/recover.tcl``) leaves the cells between the stall flop and the root gates'
+  enables out of its candidates. The slack stays at least +100 ps at SS.
+- Clock, hold and power as for release 2.2: the same tree method and settings, the late
+  spread at SS and FF no wider than release 2.2's 49.1 and 32.2 ps, hold at FF at least +5
+  ps in both modes with the repair's margin of 7 ps, the recovery last at 800 ps with its
+  30 ps margin, sustained standard-cell power at TT at most 33.4 mW (release 2.2's energy
+  per cycle plus 5%) and the idle ratio within 15%.
+
+What was built (Waterbuck-MCP runs, Release 3.0): the first synthesis at 800 ps gave
+44,509 cells and 12.5% SLVT, and its global placement had no endpoint below 0 ps at SS
+(worst +4.1 ps, the H2 product tree), so no class needed a fix beyond what synthesis for
+the shorter period did, no RTL changed but the ``ID``, and no stage was added. The RTL was
+frozen there; the floorplan holds 8,512.7 um2 of scan-inserted cells (54.3%). The first
+full layout (``g-1``) signed off, and showed the recovery taking the stall path from
++222.1 to +121.6 ps; ``g-2`` keeps the stall cone out of the recovery and is the grade's
+layout.
+
 Power grid
 ----------
 

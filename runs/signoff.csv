@@ -63,6 +63,39 @@ waterbuck_mcp_l3,setup_slack_ns,0.033369
 waterbuck_mcp_l3,synth_cells,43943
 waterbuck_mcp_l3,timed_endpoints,67152
 waterbuck_mcp_l3,wire_length_um,436046
+waterbuck_mcp_l3_1g25,bench_cycles,4043
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_after_valid,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_high,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_low_1_of_3,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_low_2_of_4,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_low_3_of_4,328
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_random,572.8
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_ready_toggle,246
+waterbuck_mcp_l3_1g25,bench_cycles_per_subblock_vstep2,406
+waterbuck_mcp_l3_1g25,bench_idle_end_ns,20063.2
+waterbuck_mcp_l3_1g25,bench_idle_start_ns,63.2
+waterbuck_mcp_l3_1g25,bench_lanes,3
+waterbuck_mcp_l3_1g25,bench_vstep2_end_ns,2145.8
+waterbuck_mcp_l3_1g25,bench_vstep2_start_ns,846.6
+waterbuck_mcp_l3_1g25,bench_workload_end_ns,2510.6
+waterbuck_mcp_l3_1g25,bench_workload_start_ns,936.2
+waterbuck_mcp_l3_1g25,cell_area_um2,9421.63
+waterbuck_mcp_l3_1g25,core_area_um2,27395.8
+waterbuck_mcp_l3_1g25,cycles_per_subblock_at_2_lanes,369
+waterbuck_mcp_l3_1g25,cycles_per_subblock_vstep2_at_2_lanes,609
+waterbuck_mcp_l3_1g25,die_area_um2,28874.1
+waterbuck_mcp_l3_1g25,excepted_endpoints,192
+waterbuck_mcp_l3_1g25,exceptions,11
+waterbuck_mcp_l3_1g25,hold_slack_ns,0.006154
+waterbuck_mcp_l3_1g25,max_delays_ns,0.8
+waterbuck_mcp_l3_1g25,period_ns,0.8
+waterbuck_mcp_l3_1g25,power_mw,58.0787
+waterbuck_mcp_l3_1g25,setup_slack_ns,0.031775
+waterbuck_mcp_l3_1g25,subblock_ns_vstep2,324.8
+waterbuck_mcp_l3_1g25,synth_cells,44503
+waterbuck_mcp_l3_1g25,timed_endpoints,67152
+waterbuck_mcp_l3_1g25,wire_length_um,432995
 waterbuck_mcp_l3_eco,bench_cycles,4043
 waterbuck_mcp_l3_eco,bench_cycles_per_subblock,246
 waterbuck_mcp_l3_eco,bench_cycles_per_subblock_ready_after_valid,246
