@@ -665,10 +665,91 @@ tie cell. ``spare_0_3`` keeps a ``NOR2x1``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` an
 scan flops, and the other 41 clusters are whole. The used spares and their cluster's tie
 net keep dont_touch.
 
+1.25 GHz speed grade (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the three-lane macro implemented again for ``clk`` at 800 ps (1.25 GHz), as a
+drop-in replacement for release 2.2's macro. It keeps the name ``waterbuck_mcp_l3``, its
+views are in ``views_l3_1g25/``, and ``ID`` reads 0x5742_0210 (three lanes, base revision 1,
+metal revision 0; Waterbuck-MCP interface specification, Registers). Its function, cycles
+per sub-block (246 and 406) and beat spacing are release 2.3's.
+
+What makes it a drop-in:
+
+- The abstract equals ``views_l3/``'s line for line: the same outline (139.428 x 207.09 um),
+  the same 595 signal pins with their shapes, layers and order, the same supply pins on M9,
+  and the same obstructions. The sign-off command's ``[frozen]`` check confirms ports, pins,
+  pin order and outline against release 2.2's final DEF.
+- The same macro places, power grid with its M9 straps, spare cell clusters (the table of
+  Spare cells holds for it too, written again from ``g-2`` and equal), 16 scan chains at
+  200 MHz in shift mode, and ``hclk`` with its budgets.
+- The same interface budgets in picoseconds (Port budgets), counted from the mean arrival
+  of ``clk`` at the port registers. With 800 ps the block keeps 355 ps inside at the west
+  edge, 445 ps at the north and 400 ps at the east; the neighbours keep their 445, 355 and
+  400 ps outside, as at 888 ps. A neighbour that met its budget at 888 ps therefore meets it
+  at 800 ps only if its own side of the path took no more than its budget: release 2.2's
+  budgets left the neighbours 88 ps less of the period than the block, and at 800 ps that
+  is unchanged in picoseconds. The chip's timing must be closed again at 800 ps with the
+  grade's views.
+- What the top must change: its ``clk`` tree is balanced against the grade's insertion
+  delay, which is shorter than release 2.2's (below). The crossings and ``rst_n`` are
+  bounded by 800 ps in place of 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0 (``g-2``), 800 ps
+     - release 2.2 (``l3-11``), 888 ps
+   * - ``clk`` setup and hold uncertainty; derates
+     - 27 and 8 ps; 5%, SRAMs 10%
+     - the same
+   * - ``clk`` arrival at the registers, SS (min, mean, max)
+     - 236.1, 274.9, 314.8 ps
+     - 247.2, 293.0, 339.1 ps
+   * - ``clk`` arrival at the registers, FF (min, mean, max)
+     - 140.7, 165.1, 189.6 ps
+     - 147.8, 176.4, 203.4 ps
+   * - ``clk`` mean arrival at the port registers, SS and FF
+     - 272.4 and 163.9 ps
+     - 288.9 and 174.5 ps
+   * - ``clk`` insertion delay in the SS model, rise (min and max clock tree path)
+     - 192.6 and 297.6 ps
+     - 214.3 and 326.0 ps
+   * - ``clk`` insertion delay in the FF model, rise (min and max clock tree path)
+     - 123.3 and 179.8 ps
+     - 135.1 and 196.9 ps
+   * - ``hclk`` insertion delay in the SS model, rise (min and max)
+     - 80.9 and 93.2 ps
+     - 82.4 and 95.4 ps
+   * - setup at SS; hold at FF (sign-off, both modes)
+     - +31.8 ps; +6.2 ps
+     - +33.4 ps; +6.3 ps
+   * - static drop, ``VDD`` and ``VSS``
+     - 1.80% (12.6 mV) and 1.54%, SRAMs at 2.78 and 0.89 mW
+     - 1.48% (10.4 mV) and 1.21%, SRAMs at 2.5 and 0.8 mW
+   * - standard-cell power at TT, idle and workload; sign-off power
+     - 2.23 and 32.37 mW (6.88%); 58.08 mW
+     - 2.12 and 28.67 mW (7.41%); 52.06 mW
+   * - placed cells; SLVT share
+     - 52,560, of them 504 spare cells; 7.96%
+     - 50,657, of them 504 spare cells; 5.26%
+
+The register arrivals are ``make clock-groups`` on the final DEF and SPEF, and the
+insertion delays the models' clock tree tables at a 0 ps clock slew. The port arcs differ
+from release 2.2's, because the grade was synthesized, placed and repaired anew
+(Waterbuck-MCP runs, Release 3.0, Views): the core outputs leave earlier (``ref_ready``
+99 ps, ``pred_*`` 28 to 68 ps, ``cmd_ready`` 51 ps at SS), and the inputs' setup arcs moved
+by -56 to +24 ps on the mean by port group. A top takes them from ``views_l3_1g25/``. The
+view check read every port of the models within 0.50 ps of flat timing on ``g-2``.
+
+The spare cells are whole: no metal change has been made to the grade. A metal-only change
+of it raises ``ID``'s metal revision to 1, 0x5742_0211.
+
 Spare cells
 ~~~~~~~~~~~
 
-Releases 2.1 and 2.2 carry 42 clusters of spare cells for fixes in metal only, 504 cells in all,
+Releases 2.1, 2.2, 2.3 and 3.0 carry 42 clusters of spare cells for fixes in metal only, 504 cells in all,
 fixed in place and marked dont_touch. Each cluster has a tie cell (``TIELOx1``), two
 ``NAND2x1``, two ``NOR2x1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` and two
 scan flops (``SDFHx1``), all RVT. Every input, the flops' ``CLK``, ``SE`` and ``SI``

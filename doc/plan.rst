@@ -1615,7 +1615,7 @@ What was built (Waterbuck-MCP runs, Release 3.0): the first synthesis at 800 ps 
 44,509 cells and 12.5% SLVT, and its global placement had no endpoint below 0 ps at SS
 (worst +4.1 ps, the H2 product tree), so no class needed a fix beyond what synthesis for
 the shorter period did, no RTL changed but the ``ID``, and no stage was added. The RTL was
-frozen there; the floorplan holds 8,512.7 um2 of scan-inserted cells (54.3%). The first
+frozen there; the floorplan holds 8,512.7 um2 of scan-inserted cells (54.1%). The first
 full layout (``g-1``) signed off, and showed the recovery taking the stall path from
 +222.1 to +121.6 ps; ``g-2`` keeps the stall cone out of the recovery and is the grade's
 layout.
