@@ -186,8 +186,9 @@ Runs).
      - ``CORE_READY`` could read 1 for the whole of a minimum-length core reset, and 1
        right after a ``CTRL`` write while the core still held the old value.
      - low
-     - The core's reset is synchronized into ``hclk``, and ``CORE_READY`` is built on the
-       fabric side from it and the transfer state.
+     - ``CORE_READY`` is 1 when no settings transfer is waiting or in flight and the status
+       copies show the core out of reset, holding settings that it took since the last
+       reset of either domain and that equal ``CTRL``.
      - ``resets`` and ``ahb``
    * - 25
      - Two W1C writes to ``ERROR`` in a row, with a ``CTRL`` write after them, lost the first

@@ -207,7 +207,8 @@ Illegal fields
 A field out of range sets a sticky bit in ``ERROR``, records the sub-block's position in
 ``ERROR_POS`` if no error was recorded since the last clear, and the sub-block still gives
 its 64 beats, computed with the replacement below. The model applies the same
-replacements.
+replacements. A sub-block's errors, ``MASK`` included, are set when it starts, so the first
+error is the first in command order.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +302,13 @@ word of a window and makes the half complete. Rules and outcomes:
   n-th sub-block that reads reference x reads half ``n % 2`` of it.
 - A half is released after the last read of the sub-block that uses it. A word for a half
   that is complete and not yet released waits in the west input buffer, and so do all the
-  words behind it. ``ref_ready`` falls when that buffer is full.
+  words behind it. ``ref_ready`` falls when that buffer (four words) is full.
 - All windows of one sub-block must be sent before any window of the next sub-block. The
   two windows of a compound sub-block may be interleaved word by word. If the buffer's
   head waits for a half of one reference while the next sub-block waits for a window of
   the other, the block cannot go on: ``ERROR.ORDER`` is set, and only a core reset clears
-  the state.
+  the state. ``ERROR_POS`` records the sub-block that waits for its window, and a clear of
+  ``ORDER`` while the deadlock lasts sets it again.
 - A window may be completed before or after its command arrives. A sub-block starts only
   when its command, all its windows and, in wedge mode, its mask are complete. A command
   whose window never completes holds the queue, and the sub-blocks behind it wait.
@@ -326,16 +328,19 @@ masks in order while the blend reads them in order, so a buffer is normally writ
 the other is read. A mask may be written while the blend reads another mask of the same
 buffer: the blend's read of a word takes the buffer's port in that cycle, and the write
 waits one cycle. A mask slot is free again once the blend has read its last word.
-``mask_ready`` is 1 while the north mask buffer has room, and falls when eight masks are
-held and its words back up. A mask may be complete before or after its command. Only a
-complete mask counts: a wedge sub-block whose mask is partly written waits.
+``mask_ready`` falls when the north input buffer's four words are full, which happens when
+eight masks are held or while the east port is stalled. A mask may be complete before or
+after its command. Only a complete mask counts: a wedge sub-block whose mask is partly
+written waits.
 
 Commands (north port)
 ---------------------
 
-Four commands are queued. ``cmd_ready`` is 1 while the queue has room, the core is out of
-reset, the core holds settings sent since the last reset of either domain, and the core's
-copy of ``ENABLE`` is 1. Clearing ``ENABLE`` stops new commands only. Accepted ones finish.
+Four commands are queued. A command leaves the queue when its sub-block starts, so four
+commands can wait behind the one that runs. ``cmd_ready`` is 1 while the queue has room,
+the core is out of reset, the core holds settings sent since the last reset of either
+domain, and the core's copy of ``ENABLE`` is 1. Clearing ``ENABLE`` stops new commands
+only. Accepted ones finish.
 
 Prediction output (east port)
 -----------------------------
@@ -429,6 +434,7 @@ Registers (AHB-Lite, ``hclk``)
 The slave decodes ``haddr[11:0]``. It answers every access with no wait state. Only word
 accesses (``hsize`` 2) are legal: any other size gets a two-cycle ERROR response and
 changes nothing. Reads of unmapped addresses return 0, and writes to them are ignored.
+Bits outside the fields read 0, and writes to them are ignored.
 IDLE and BUSY transfers get an OKAY response and do nothing.
 
 .. list-table::
@@ -463,7 +469,8 @@ IDLE and BUSY transfers get an OKAY response and do nothing.
      - RO
      - 0
      - bits 9:0 ``pos_x`` and bits 25:16 ``pos_y`` of the first sub-block with an error
-       since the last clear
+       since the last clear. After a clear it keeps its value until the first error after
+       the clear
    * - 0x010
      - ``COUNT``
      - RO
@@ -554,11 +561,18 @@ once and returns a toggled acknowledge. A write that comes while a transfer is i
 is sent when it ends, so back-to-back writes leave the core with the last ``CTRL`` value,
 and the ``ERROR`` clears of all the writes since the last transfer are sent together. The
 core never holds a mix of old and new settings. When an error sets a bit in the same cycle
-as its clear arrives, the bit stays set.
+as its clear arrives, the bit stays set. A read whose address phase is the data phase of a
+``CTRL`` write returns the written value.
 
-``STATUS.CORE_READY`` is built on the fabric side: it is 1 when the core is out of reset (as
-seen through a synchronizer), no settings transfer is waiting or in flight, and the last
-one has ended since the reset of either domain.
+A transfer starts at the ``hclk`` edge after the one that ends the write's data phase, or
+after the one at which the transfer in flight ends. The core takes the word at the third
+``clk`` edge after the start, and the transfer ends at the second ``hclk`` edge after the
+take. As for the copies, each synchronizer can take a toggle one edge early or late.
+
+``STATUS.CORE_READY`` is 1 when no settings transfer is waiting or in flight and the copies
+show the core out of reset, holding settings that it took since the last reset of either
+domain and that equal ``CTRL``. It rises with the first status copy after the transfer
+ends, so for up to the copies' age a read can show ``SEND_BUSY`` and ``CORE_READY`` both 0.
 
 Resets
 ------
