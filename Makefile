@@ -27,10 +27,10 @@ FROZEN_SUFFIX := $(patsubst waterbuck_mcp%,%,$(FROZEN_LEVEL))
 LEVEL_SETTINGS := $(if $(FROZEN_LEVEL),flow/config$(FROZEN_SUFFIX).mk,$(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk))
 COMMITTED_VIEWS := views$(LEVEL_SUFFIX)
 # A level other than release 1.0 may hold stage scripts of its own in flow$(LEVEL_SUFFIX)/,
-# which stand in for flow/'s of the same name. The committed abstract that its settings name
-# as PIN_SHAPES_LEF is an input of its stages.
+# which stand in for flow/'s of the same name. The committed abstract that the settings name
+# as PIN_SHAPES_LEF is an input of the stages.
 LEVEL_FLOW := $(if $(LEVEL_SUFFIX),$(wildcard flow$(LEVEL_SUFFIX)/*.tcl))
-LEVEL_FLOW_INPUTS := $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^PIN_SHAPES_LEF *= *//p' $(LEVEL_SETTINGS)))
+LEVEL_FLOW_INPUTS := $(lastword $(shell sed -n 's/^PIN_SHAPES_LEF *= *//p' flow/config.mk $(LEVEL_SETTINGS)))
 # The derivative's top holds the design as u_core, so its instance names start with that.
 INSTANCE_PREFIX := $(if $(LEVEL_SUFFIX),u_core.)
 

@@ -28,6 +28,9 @@ PRED_PIN_SPAN = 40
 CMD_PIN_START = 0.35
 MASK_PIN_LEAD = 12.0
 PIN_SPAN_FILL = 0.9
+# After the pin placer, every signal pin takes its shape in the macro's committed abstract,
+# so that a new layout of the macro keeps its released pins.
+PIN_SHAPES_LEF = views/waterbuck_mcp.lef
 
 # ROUTING
 MIN_ROUTING_LAYER = M2

@@ -16,6 +16,7 @@ SYNC_FIRST_STAGE = u_core.*.meta*
 
 # PINS
 NORTH_PIN_SPREAD = 1
+PIN_SHAPES_LEF = views_l3/waterbuck_mcp_l3.lef
 
 # SPARE CELLS
 # About 1% of the placed cells, on a grid of 8 x 8 points with those near the macros dropped.

@@ -112,7 +112,7 @@ RECOVER_KEEP_PORTS = ref_* cmd_* mask_* pred_*
 VIEW_INPUTS_ONE_BY_ONE = 1
 
 # DROP-IN PINS
-# After the floorplan, every signal pin takes its shape in release 2.2's committed abstract.
+# Every signal pin takes its shape in the three-lane macro's committed abstract.
 PIN_SHAPES_LEF = views_l3/waterbuck_mcp_l3.lef
 
 # STALL CONE

@@ -238,6 +238,11 @@ if {[info exists ::env(NORTH_PIN_SPREAD)]} {
 
 place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 2
 
+# DROP-IN PINS
+if {[info exists ::env(PIN_SHAPES_LEF)]} {
+  source $flow_dir/pin_shapes.tcl
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

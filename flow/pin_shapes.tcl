@@ -1,10 +1,5 @@
-# FLOORPLAN OF THE SPEED GRADE
-# The derivative's floorplan stage, then every signal pin set to its shape in release 2.2's
-# abstract (PIN_SHAPES_LEF), so that the grade is a drop-in for release 2.2's macro. The pin
-# placer puts the south edge's ports by the netlist, so the grade's own netlist would move
-# some of them (53 AHB pins on the first try).
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow floorplan.tcl]
-
+# The pin placer puts the south edge's ports by the netlist, so a new netlist of a macro would
+# move some of them. Every signal pin takes its shape in the macro's committed abstract instead.
 set lef_path [file join [file dirname $flow_dir] $::env(PIN_SHAPES_LEF)]
 set lef [open $lef_path]
 set shapes [dict create]
@@ -68,6 +63,3 @@ if {$moved + $kept != $signal_shapes} {
   error "[expr {$moved + $kept}] signal pins in the design, $signal_shapes in $lef_path"
 }
 puts "pins from $::env(PIN_SHAPES_LEF): $moved set, $kept already in place"
-
-write_db $build/1_floorplan.odb
-write_def $build/1_floorplan.def
