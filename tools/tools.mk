@@ -79,10 +79,6 @@ $(BUILD)/$(4).odb: $(BUILD)/$(1).sha
 $(1): $(BUILD)/$(4).odb
 endef
 
-# An ECO level takes the frozen level's final database through the stages of tools/eco.mk.
-ifneq ($(FROZEN_LEVEL),)
-include tools/eco.mk
-else
 $(eval $(call layout_stage,floorplan,floorplan,$(BUILD)/synth.v,1_floorplan))
 $(eval $(call layout_stage,scan,scan,$(BUILD)/1_floorplan.odb,2_scan))
 $(eval $(call layout_stage,gpl,global_place,$(BUILD)/2_scan.odb,3_gpl))
@@ -102,7 +98,6 @@ endif
 # The global placement also writes its netlist, for the equivalence check.
 $(BUILD)/3_gpl.v: $(BUILD)/3_gpl.odb
 	@test -s $@
-endif
 
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its working folder,

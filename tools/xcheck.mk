@@ -43,3 +43,19 @@ random-start:
 			echo "FAIL $$test seed $$seed (exit $$result, $$log)"; grep -m 3 'ERROR\|BENCH FAIL' $$log || true; status=1; \
 		fi; \
 	done; done; exit $$status
+
+# LATE FABRIC RESET PATH
+# The bench's resets run again with tb/reset_path_delay.sv as a second top, which delays the
+# fabric reset into the core's synchronizer against the settings request. The exit code goes
+# into the log, which the check reads.
+RESET_PATH_DIR := $(CHECK_DIR)/reset_path
+RESET_PATH_BENCH := tb/reset_path_delay.sv
+
+.PHONY: reset-path-sim
+reset-path-sim:
+	@mkdir -p $(RESET_PATH_DIR)
+	@status=0; $(POPPY) sim --top $(BENCH_TOP) --top reset_path_delay --seed 1 --threads $(THREADS) \
+		--build-threads $(THREADS) $(addprefix +define+,$(BENCH_DEFINES)) \
+		$(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) tb/scan_clock_gates.sv $(BENCH_FILES) $(RESET_PATH_BENCH) \
+		+test=resets +period_ns=$(CLOCK_PERIOD_NS) > $(RESET_PATH_DIR)/rtl.log 2>&1 || status=$$?; \
+		echo "simulator exit $$status" >> $(RESET_PATH_DIR)/rtl.log
