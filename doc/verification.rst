@@ -110,16 +110,39 @@ Runs
      - ``modes8``
      - each reset alone in mid-traffic, both together, at the minimum length, in each cycle
        of a settings transfer, with the output buffer full and ready low, and a transfer in
-       the first cycle after each reset
+       the first cycle after each reset; then ``fabric_reset``: ``hresetn`` for four cycles
+       after a clear of ``ERROR.MODE`` and a new ``MODE`` error, with the settings request
+       at 1, at every 10 ps of the ``clk`` phase, after which ``ERROR`` and ``ERROR_POS``
+       must still show the error
    * - ``ahb``
      - none
      - every register, sizes, W1C, unmapped addresses, an access in the first cycle after
-       ``hresetn``
+       ``hresetn``; then ``enable_clear``: single-reference sub-blocks offered back to back
+       while ``CTRL`` goes from 3 to 0, and from 1 to 2, at 66 offsets of the offer against
+       the write, with every beat checked at the depth of the stream and no command taken
+       between the ``clk`` edges at which the core takes ``ENABLE`` 0 and ``ENABLE`` 1
    * - ``idle``
      - none
      - no commands with both clocks running, for the idle power
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog.
+
+The ``enable_clear`` sub-blocks filter windows of 0 and 255 with the sharp filter at the
+half-sample phase, so that about a fifth of their samples exceed 255 at 10 bits and a
+sub-block run at the wrong depth shows. The bench computes their beats itself. It places
+the core's take of each settings word at the third ``clk`` edge after the transfer starts, as
+the interface specification (Settings transfer) gives, and also checks that ``STATUS`` shows
+the core's settings whole and no earlier than the copies' bounds allow.
+
+In ``fabric_reset`` the reset register and the settings request cross into ``clk`` through
+separate synchronizers, which zero-delay simulation always runs in step. The bench moves
+the ``clk`` edges against the reset by lengthening one half period of ``clk``, and each
+point checks that the first ``clk`` edge of the reset came at the intended phase. The
+sign-off runs leave the bench at the ports, so there both paths stay in step. ``make
+reset-path`` runs ``resets`` again on the RTL with ``tb/reset_path_delay.sv`` as a second top,
+which forces the input of the reset's synchronizer from a copy of ``hresetn`` delayed by 0,
+30, 60 and 120 ps, and passes only when all four delays were applied and the run passed.
+It is one of the own checks, and CI runs it.
 
 Assertions in the RTL check that every beat enters the output buffer within 16 unstalled
 cycles of its last reference read, and that the output buffer never holds more than two

@@ -10,11 +10,25 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 # placement before there is one.
 CHECK_SPEF ?= $(if $(filter %final.def,$(CHECK_DEF)),$(firstword $(wildcard $(basename $(CHECK_DEF)).spef)))
 
-.PHONY: own-checks scan-shift xcheck slvt-share idle-ratio cell-models
+.PHONY: own-checks scan-shift xcheck reset-path slvt-share idle-ratio cell-models
 own-checks:
-	@status=0; for target in scan-shift xcheck slvt-share idle-ratio; do \
+	@status=0; for target in scan-shift xcheck reset-path slvt-share idle-ratio; do \
 		echo "=== $$target"; $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
+
+# LATE FABRIC RESET PATH
+# The bench's resets run on the RTL with the fabric reset's path into the core's
+# synchronizer 0, 30, 60 and 120 ps late against the settings request, at every clk phase
+# in 10 ps steps. The check passes on the simulator's exit 0, BENCH PASS, no error line, and
+# all four delays applied.
+reset-path: reset-path-sim
+	@log=$(RESET_PATH_DIR)/rtl.log; \
+	if grep -qx 'simulator exit 0' $$log && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR\|assertion failed' $$log \
+		&& [ "$$(grep -c 'fabric_reset: reset path [0-9]* ps late (applied)' $$log)" = 4 ]; then \
+		echo "reset-path: PASS"; grep 'fabric_reset: reset path' $$log; \
+	else \
+		echo "reset-path: FAIL ($$log)"; grep -m 6 '^ERROR\|BENCH FAIL\|fabric_reset: reset path\|simulator exit' $$log; exit 1; \
+	fi
 
 # CELL MODELS
 # Verilator cannot read the kit's cell models, so two-state models of the typical

@@ -1,5 +1,7 @@
 // AHB-Lite register slave with zero wait states on the fabric clock.
-module ahb_regs (
+module ahb_regs #(
+  parameter logic [31:0] BLOCK_ID = 32'h5742_0110
+) (
   input  logic        hclk,
   input  logic        hresetn,
 
@@ -38,7 +40,6 @@ module ahb_regs (
   localparam logic [11:0] ADDR_ERROR_POS = 12'h00C;
   localparam logic [11:0] ADDR_COUNT = 12'h010;
   localparam logic [11:0] ADDR_ID = 12'h014;
-  localparam logic [31:0] BLOCK_ID = 32'h5742_0100;
 
   logic        rst;
   logic        access;

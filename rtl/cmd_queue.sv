@@ -13,8 +13,7 @@ module cmd_queue
   input  logic [127:0] cmd_data,
 
   // CORE SETTINGS
-  input  logic         settings_valid,
-  input  logic         enable,
+  input  logic         accept_next,     // settings_valid and enable after this edge
   input  logic         depth10,
 
   // HEAD
@@ -42,7 +41,7 @@ module cmd_queue
   ) u_fifo (
     .clk(clk),
     .rst(rst),
-    .accept(settings_valid && enable),
+    .accept(accept_next),
     .in_valid(cmd_valid),
     .in_ready(cmd_ready),
     .in_data({depth10, cmd_data}),

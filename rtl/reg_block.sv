@@ -1,5 +1,7 @@
 // Register side of the block: AHB-Lite slave, settings and status crossings.
-module reg_block (
+module reg_block #(
+  parameter logic [31:0] BLOCK_ID = 32'h5742_0110
+) (
   // AHB-LITE
   input  logic        hclk,
   input  logic        hresetn,
@@ -21,12 +23,13 @@ module reg_block (
   input  logic [19:0] core_error_pos,
   input  logic [31:0] core_count,
   input  logic        core_busy,
-  output logic        core_settings_valid,
-  output logic        core_enable,
   output logic        core_depth10,
+  output logic        core_accept_next,
   output logic [6:0]  core_clear_errors
 );
 
+  logic        core_settings_valid;
+  logic        core_enable;
   logic        hresetn_seen;
   logic        fabric_reset_seen;
   logic        core_reset_seen;
@@ -71,7 +74,9 @@ module reg_block (
   );
 
   // AHB SLAVE
-  ahb_regs u_ahb_regs (
+  ahb_regs #(
+    .BLOCK_ID(BLOCK_ID)
+  ) u_ahb_regs (
     .hclk(hclk),
     .hresetn(hresetn),
     .hsel(hsel),
@@ -114,6 +119,7 @@ module reg_block (
     .settings_valid(core_settings_valid),
     .enable(core_enable),
     .depth10(core_depth10),
+    .accept_next(core_accept_next),
     .clear_errors(core_clear_errors)
   );
 

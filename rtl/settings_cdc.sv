@@ -17,6 +17,7 @@ module settings_cdc (
   output logic       settings_valid,
   output logic       enable,
   output logic       depth10,
+  output logic       accept_next,  // settings_valid and enable as they stand after this edge
   output logic [6:0] clear_errors
 );
 
@@ -31,6 +32,7 @@ module settings_cdc (
   logic       idle;
   logic       start;
   logic       take;
+  logic [1:0] reset_edges;
 
   assign fabric_rst = ~hresetn;
 
@@ -47,6 +49,16 @@ module settings_cdc (
   assign start = pending & idle & ~core_reset_seen;
   assign send_busy = pending | ~idle;
 
+  // FABRIC RESET EDGES
+  // The core sees the fabric reset through hresetn_q and its own synchronizer, and the
+  // request through another. The request is therefore pulled to 0 only at the third edge
+  // of a fabric reset, so that the core has masked its take and cleared its acknowledge
+  // before the change arrives, and never takes the held word again.
+  always_ff @(posedge hclk) begin
+    reset_edges[0] <= fabric_rst;
+    reset_edges[1] <= fabric_rst & reset_edges[0];
+  end
+
   // Pending resets to 1 so that CTRL is sent once after either reset.
   // The request is pulled to 0 while the core is in reset, so the core
   // finds no old request when its reset ends and waits for the new one.
@@ -54,7 +66,9 @@ module settings_cdc (
     if (fabric_rst) begin
       pending <= 1'b1;
       clear_pending <= '0;
-      request <= 1'b0;
+      if (reset_edges[1]) begin
+        request <= 1'b0;
+      end
     end else if (core_reset_seen) begin
       pending <= 1'b1;
       clear_pending <= clear_pending | send_clear;
@@ -87,6 +101,10 @@ module settings_cdc (
   );
 
   assign take = (request_seen != acknowledge) & ~fabric_reset_seen;
+
+  // The command queue registers cmd_ready from the settings' next state, so that a command
+  // is never taken in the cycle after the edge that clears ENABLE or settings_valid.
+  assign accept_next = ~fabric_reset_seen & (take | settings_valid) & (take ? word[0] : enable);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

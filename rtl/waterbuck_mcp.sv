@@ -2,7 +2,8 @@
 module waterbuck_mcp
   import waterbuck_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int BASE_REVISION = 1  // new mask sets of this macro, ID bits 7:4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,16 +59,24 @@ module waterbuck_mcp
   );
 
   // REGISTER SIDE
-  logic        settings_valid;
-  logic        core_enable;
   logic        core_depth10;
+  logic        accept_next;
   logic [6:0]  clear_errors;
   logic [6:0]  core_error;
   logic [19:0] core_error_pos;
   logic [31:0] core_count;
   logic        core_busy;
 
-  reg_block u_regs (
+  // ID FIELDS
+  localparam logic [15:0] ID_IDENTIFIER = 16'h5742;
+  localparam logic [7:0] ID_LANES = 8'(LANES - 1);
+  localparam logic [3:0] ID_BASE_REVISION = 4'(BASE_REVISION);
+  localparam logic [3:0] ID_METAL_REVISION = 4'd0;
+  localparam logic [31:0] BLOCK_ID = {ID_IDENTIFIER, ID_LANES, ID_BASE_REVISION, ID_METAL_REVISION};
+
+  reg_block #(
+    .BLOCK_ID(BLOCK_ID)
+  ) u_regs (
     .hclk(hclk),
     .hresetn(hresetn),
     .hsel(hsel),
@@ -86,9 +95,8 @@ module waterbuck_mcp
     .core_error_pos(core_error_pos),
     .core_count(core_count),
     .core_busy(core_busy),
-    .core_settings_valid(settings_valid),
-    .core_enable(core_enable),
     .core_depth10(core_depth10),
+    .core_accept_next(accept_next),
     .core_clear_errors(clear_errors)
   );
 
@@ -158,8 +166,7 @@ module waterbuck_mcp
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
-    .settings_valid(settings_valid),
-    .enable(core_enable),
+    .accept_next(accept_next),
     .depth10(core_depth10),
     .head_valid(head_valid),
     .head(head),

@@ -45,7 +45,8 @@ module waterbuck_mcp_l3 (
 );
 
   waterbuck_mcp #(
-    .LANES(3)
+    .LANES(3),
+    .BASE_REVISION(2)
   ) u_core (
     .clk(clk),
     .rst_n(rst_n),

@@ -52,7 +52,7 @@ module waterbuck_mcp_tb;
 `endif
 
   // ID FIELDS
-  localparam int  BASE_REVISION      = 1;
+  localparam int  BASE_REVISION      = 3;
   localparam int  METAL_REVISION     = 0;
   localparam logic [31:0] ID_VALUE   = {16'h5742, 8'(LANES - 1), 4'(BASE_REVISION), 4'(METAL_REVISION)};
 
@@ -283,10 +283,20 @@ module waterbuck_mcp_tb;
 
   // CLOCKS
 
+  // A run can lengthen one half period of clk by clk_stretch to set the phase of its
+  // edges against hclk.
+  real clk_stretch = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.888;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      real half;
+      half = clk_period / 2.0 + clk_stretch;
+      clk_stretch = 0.0;
+      #(half);
+      clk = ~clk;
+    end
   end
 
   // The fabric clock starts at an odd offset that differs between runs, so each run
@@ -2308,6 +2318,434 @@ module waterbuck_mcp_tb;
     check_case_end(num_started - resume, expected_error_from(resume), position_valid, position);
   endtask
 
+  // RUN ENABLE CLEAR
+
+  // Single-reference sub-blocks at the half-sample phase of the sharp filter, on windows of
+  // 0 and 255. About a fifth of their samples exceed 255 at 10 bits, so a sub-block that
+  // runs at the other depth differs from its expected beats.
+  localparam int SHARP_HALF [8] = '{-4, 12, -24, 80, 80, -24, 12, -4};
+  localparam int ENABLE_SWEEPS = 66;
+  localparam int RESTART_CYCLE = 90;   // of a sweep, when ENABLE is set again
+
+  bit  stream_on = 1'b0;
+  bit  stream_stop = 1'b0;
+  bit  stream_depth10 = 1'b0;
+  int  stream_taken = 0;
+  int  stream_beats = 0;
+  int  stream_reported = -1;
+  int  stream_first_offer;
+  int  stream_take_edge [$];   // clk edge that took a command, as an index into clk_edges
+
+  function automatic int pulse_sample(input int subblock, input int row, input int column);
+    logic [31:0] value;
+    value = 32'(subblock) * 32'h9e37_79b9 + 32'(row) * 32'h85eb_ca6b + 32'(column) * 32'hc2b2_ae35;
+    value = value ^ (value >> 15);
+    value = value * 32'h2c1b_3c6d;
+    value = value ^ (value >> 13);
+    return value[16] ? 255 : 0;
+  endfunction
+
+  // Word 2r + g of a window holds row r, and its sample j column 8g + j of the pattern.
+  function automatic logic [255:0] pulse_word(input int subblock, input int word);
+    logic [255:0] data;
+    data = '0;
+    for (int j = 0; j < 24; j++)
+      data[10 * j +: 10] = 10'(pulse_sample(subblock, word / 2, 8 * (word % 2) + j));
+    return data;
+  endfunction
+
+  // Output row r is window row r + 3 through the vertical filter at phase 0, and column c
+  // the horizontal filter at phase 8 on pattern columns c to c + 7.
+  function automatic int pulse_expected(input int subblock, input int row, input int column, input bit depth10);
+    int sum;
+    int value;
+    int top;
+    sum = 0;
+    for (int t = 0; t < 8; t++)
+      sum += SHARP_HALF[t] * pulse_sample(subblock, row + 3, column + t);
+    value = (128 * ((sum + 4) >>> 3) + 1024) >>> 11;
+    top = depth10 ? 1023 : 255;
+    if (value < 0)
+      value = 0;
+    if (value > top)
+      value = top;
+    return value;
+  endfunction
+
+  function automatic logic [39:0] pulse_beat(input int subblock, input int beat, input bit depth10);
+    logic [39:0] data;
+    for (int i = 0; i < 4; i++)
+      data[10 * i +: 10] = 10'(pulse_expected(subblock, beat / 4, 4 * (beat % 4) + i, depth10));
+    return data;
+  endfunction
+
+  function automatic logic [127:0] pulse_command(input int subblock);
+    logic [127:0] command;
+    command = make_command(subblock % 1024, subblock / 1024, 0, 2, 0, 1024, 0, 0);
+    command[29:20] = 10'd512;
+    command[111:110] = 2'd2;
+    return command;
+  endfunction
+
+  // Windows of reference 0 for sub-blocks 0, 1, 2 and so on, as far ahead as the port takes them
+  task automatic pulse_windows();
+    @(negedge clk);
+    for (int subblock = 0; stream_on; subblock++) begin
+      for (int word = 0; word < 46; word++) begin
+        ref_valid <= 1'b1;
+        ref_sel <= 1'b0;
+        ref_addr <= {subblock % 2 == 1, 7'(word)};
+        ref_last <= word == 45;
+        ref_data <= pulse_word(subblock, word);
+        wait_ref_taken(1'b0);
+      end
+    end
+    ref_valid <= 1'b0;
+  endtask
+
+  always @(clk_sample) begin
+    if (stream_on && cmd_valid === 1'b1) begin
+      if (stream_first_offer < 0)
+        stream_first_offer = clk_edges.size();
+      if (cmd_ready === 1'b1) begin
+        stream_take_edge.push_back(clk_edges.size());
+        stream_taken++;
+      end
+    end
+  end
+
+  always @(clk_sample) begin
+    if (stream_on && pred_valid === 1'b1 && pred_ready === 1'b1) begin
+      int subblock;
+      int beat;
+      logic [40:0] expected;
+      logic [40:0] seen;
+      subblock = stream_beats / 64;
+      beat = stream_beats % 64;
+      seen = {pred_last, pred_data};
+      expected = {beat == 63, pulse_beat(subblock, beat, stream_depth10)};
+      if (subblock >= stream_taken)
+        report_error($sformatf("enable_clear: beat %0d of sub-block %0d, of which no command was accepted", beat, subblock));
+      else if (seen !== expected && subblock != stream_reported) begin
+        stream_reported = subblock;
+        report_error($sformatf("enable_clear: sub-block %0d beat %0d: expected last %b data %h at %0d bits, got last %b data %h%s",
+                               subblock, beat, expected[40], expected[39:0], stream_depth10 ? 10 : 8, seen[40], seen[39:0],
+                               seen[39:0] === pulse_beat(subblock, beat, !stream_depth10) ? ", the result at the other depth" : ""));
+      end
+      stream_beats++;
+    end
+  end
+
+  // Offers commands back to back until told to stop, and ends with one taken
+  task automatic offer_stream(input int delay);
+    bit taken;
+    repeat (delay) @(negedge clk);
+    do begin
+      cmd_valid <= 1'b1;
+      cmd_data <= pulse_command(stream_taken);
+      do begin
+        @(clk_sample);
+        taken = cmd_ready === 1'b1;
+        @(negedge clk);
+      end while (!taken);
+    end while (!stream_stop);
+    cmd_valid <= 1'b0;
+  endtask
+
+  // Index of the n-th kept clk edge strictly after a time, or -1 when it was not kept
+  function automatic int clk_index_after(input real after, input int n);
+    for (int i = 0; i < clk_edges.size(); i++)
+      if (clk_edges[i] > after)
+        return i + n - 1 < clk_edges.size() ? i + n - 1 : -1;
+    return -1;
+  endfunction
+
+  // The core takes the settings word at the third clk edge after the transfer starts, and
+  // the transfer starts at the hclk edge after the one that ends the write's data phase.
+  // For a write that starts at a falling hclk edge, that is the third rising one after it.
+  function automatic int settings_take_index(input real write_start);
+    real start_edge;
+    start_edge = edge_after(1'b1, write_start, 3);
+    return start_edge < 0.0 ? -1 : clk_index_after(start_edge, 3);
+  endfunction
+
+  // One sweep. Commands are offered from delay clk cycles after its start, and CTRL is
+  // written with stop_value in the first hclk cycle. STATUS is read until it shows the core's
+  // ENABLE at 0, and CTRL is written back to stream_value at RESTART_CYCLE, which lets the
+  // held command in and ends the offers.
+  task automatic enable_clear_point(input int delay, input logic [1:0] stream_value, input logic [1:0] stop_value,
+                                    inout int hazards);
+    real         stop_start;
+    real         restart_start;
+    real         read_edge [$];
+    logic [31:0] read_value [$];
+    longint      first_cycle;
+    int          take;
+    int          restart_take;
+    int          early_takes;
+    int          status_bound;
+    int          shown;
+    clk_edges.delete();
+    hclk_edges.delete();
+    count_beat_edge.delete();
+    stream_take_edge.delete();
+    stream_first_offer = -1;
+    stream_stop = 1'b0;
+    @(negedge clk);
+    count_watch = 1'b1;
+    first_cycle = cycle;
+    fork
+      offer_stream(delay);
+      begin
+        logic [31:0] rdata;
+        int response;
+        real address_edge;
+        ahb_acquire();
+        @(negedge hclk);
+        stop_start = $realtime;
+        ahb_access_now(1'b1, ADDR_CTRL, 3'd2, HTRANS_NONSEQ, {30'h0, stop_value}, rdata, response);
+        if (response != 0)
+          report_error("enable_clear: CTRL write got no OKAY");
+        do begin
+          address_edge = $realtime + HCLK_PERIOD / 2.0;
+          read_edge.push_back(address_edge);
+          ahb_access_now(1'b0, ADDR_STATUS, 3'd2, HTRANS_NONSEQ, 32'h0, rdata, response);
+          read_value.push_back(rdata);
+        end while (rdata[STATUS_CORE_ENABLE] !== stop_value[0] && read_value.size() < 40);
+        ahb_release();
+        wait (cycle >= first_cycle + RESTART_CYCLE);
+        ahb_acquire();
+        @(negedge hclk);
+        restart_start = $realtime;
+        ahb_access_now(1'b1, ADDR_CTRL, 3'd2, HTRANS_NONSEQ, {30'h0, stream_value}, rdata, response);
+        ahb_release();
+        stream_stop = 1'b1;
+      end
+    join
+    while (stream_beats < 64 * stream_taken && cycle < first_cycle + 20000)
+      @(negedge clk);
+    count_watch = 1'b0;
+    if (stream_beats < 64 * stream_taken)
+      report_error($sformatf("enable_clear: %0d of %0d beats arrived after sweep %0d", stream_beats, 64 * stream_taken, delay));
+
+    // no command between the take of ENABLE 0 and that of ENABLE 1
+    take = settings_take_index(stop_start);
+    restart_take = settings_take_index(restart_start);
+    if (take < 0 || restart_take < 0) begin
+      report_error($sformatf("enable_clear: sweep %0d ended before the settings edges", delay));
+      return;
+    end
+    early_takes = 0;
+    foreach (stream_take_edge[i]) begin
+      if (stream_take_edge[i] <= take)
+        early_takes++;
+      else if (stream_take_edge[i] <= restart_take)
+        report_error($sformatf("enable_clear: sweep %0d took a command at the clk edge of %0.3f ns, %0d edges after the one of %0.3f ns at which the core takes CTRL %0d",
+                               delay, clk_edges[stream_take_edge[i]], stream_take_edge[i] - take, clk_edges[take], stop_value));
+    end
+    if (stream_first_offer >= 0 && stream_first_offer <= take + 1 && early_takes <= 3)
+      hazards++;
+
+    // STATUS shows one of the two settings whole, and the change no earlier than allowed
+    shown = -1;
+    foreach (read_value[i]) begin
+      logic [1:0] core_value;
+      core_value = {read_value[i][STATUS_CORE_DEPTH10], read_value[i][STATUS_CORE_ENABLE]};
+      if (core_value !== stream_value && core_value !== stop_value)
+        report_error($sformatf("enable_clear: STATUS %h shows the core with ENABLE %b and DEPTH10 %b, between CTRL %0d and %0d",
+                               read_value[i], core_value[0], core_value[1], stream_value, stop_value));
+      if (shown < 0 && core_value === stop_value)
+        shown = i;
+    end
+    if (shown < 0) begin
+      report_error($sformatf("enable_clear: STATUS did not show CTRL %0d in the core in %0d reads", stop_value, read_value.size()));
+      return;
+    end
+
+    // A read shows a change made at clk edge t only after the third hclk edge after t + 1,
+    // so the latest edge whose third hclk edge comes before the read bounds t + 1.
+    status_bound = -1;
+    for (int i = 0; i < clk_edges.size(); i++) begin
+      real third;
+      third = edge_after(1'b1, clk_edges[i], 3);
+      if (third >= 0.0 && third < read_edge[shown])
+        status_bound = i;
+    end
+    if (status_bound <= take)
+      report_error($sformatf("enable_clear: the STATUS read of %0.3f ns shows CTRL %0d in the core, earlier than its take at %0.3f ns allows",
+                             read_edge[shown], stop_value, clk_edges[take]));
+    foreach (stream_take_edge[i])
+      if (stream_take_edge[i] >= status_bound && stream_take_edge[i] <= restart_take)
+        report_error($sformatf("enable_clear: a command was taken at %0.3f ns, after the core's ENABLE 0 that the STATUS read of %0.3f ns shows",
+                               clk_edges[stream_take_edge[i]], read_edge[shown]));
+  endtask
+
+  task automatic enable_clear_sweeps(input logic [1:0] stream_value, input logic [1:0] stop_value);
+    int hazards;
+    int first;
+    hazards = 0;
+    first = stream_taken;
+    write_settings(stream_value[0], stream_value[1]);
+    stream_depth10 = stream_value[1];
+    for (int delay = 0; delay < ENABLE_SWEEPS; delay++)
+      enable_clear_point(delay, stream_value, stop_value, hazards);
+    $display("enable_clear: CTRL %0d then %0d in %0d sweeps, %0d sub-blocks; in %0d sweeps a command was offered at the edge after the take, with room in the queue",
+             stream_value, stop_value, ENABLE_SWEEPS, stream_taken - first, hazards);
+    if (hazards == 0)
+      report_error($sformatf("enable_clear: no sweep of CTRL %0d then %0d offered a command with room in the queue at the edge after the take",
+                             stream_value, stop_value));
+  endtask
+
+  task automatic run_enable_clear();
+    // The stream checks its own beats, so the case checker of the run before it stands down
+    check_on = 1'b0;
+    bring_up(1'b1, 1'b1);
+    stream_on = 1'b1;
+    fork
+      pulse_windows();
+    join_none
+    enable_clear_sweeps(2'b11, 2'b00);
+    enable_clear_sweeps(2'b01, 2'b10);
+    #(100.0);
+    ahb_expect(ADDR_COUNT, stream_taken, "enable_clear: COUNT");
+    ahb_expect(ADDR_ERROR, 32'h0, "enable_clear: ERROR");
+    stream_on = 1'b0;
+  endtask
+
+  // RUN FABRIC RESET
+
+  localparam int RESET_DELAYS_PS [4] = '{0, 30, 60, 120};
+
+  real  reset_path_delay = 0.0;
+  logic reset_path_copy = 1'b0;
+  bit   reset_path_forced = 1'b0;
+
+  // A copy of the core's view of hresetn, before its synchronizer, that can arrive late
+  always @(posedge hclk)
+    if (reset_path_delay > 0.0)
+      reset_path_copy <= #(reset_path_delay) hresetn;
+    else
+      reset_path_copy <= hresetn;
+
+  // The reset path's delay acts only where tb/reset_path_delay.sv is built beside the bench,
+  // which forces the synchronizer's input from reset_path_copy. The sign-off runs, RTL and
+  // netlists alike, leave it out, so there the sweep runs with both paths in step.
+  bit reset_path_model = 1'b0;
+
+  // Sets clk_stretch so that a rising clk edge comes phase_ps after a given time
+  task automatic align_clk(input real edge_time, input int phase_ps);
+    longint period_ps;
+    longint fall_ps;
+    longint stretch_ps;
+    real    fall;
+    period_ps = longint'(clk_period * 1000.0);
+    @(negedge clk);
+    fall = $realtime;
+    fall_ps = longint'(fall * 1000.0);
+    #(clk_period / 4.0);
+    stretch_ps = (longint'(edge_time * 1000.0) + longint'(phase_ps) - fall_ps - 3 * period_ps / 2) % period_ps;
+    if (stretch_ps < 0)
+      stretch_ps += period_ps;
+    clk_stretch = real'(stretch_ps) / 1000.0;
+  endtask
+
+  // One point: CTRL with ENABLE and a clear of MODE, which with the transfer after the last
+  // reset make three and leave the request at 1. A MODE error follows, and then hresetn for
+  // four cycles, with a rising clk edge phase_ps after the first hclk edge of the reset.
+  task automatic fabric_reset_point(input int point, input int delay, input int phase_ps, input bit half,
+                                    output bit kept);
+    logic [31:0] position;
+    logic [31:0] value;
+    real         edge_time;
+    real         reset_edge;
+    real         clk_edge;
+    position = {6'h0, 10'(delay + 1), 6'h0, 10'(point)};
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_write(ADDR_ERROR, ERROR_MODE);
+    wait_core_ready(1'b1, 1'b0, 2000.0);
+    wait_error(32'h0, "fabric_reset: ERROR after its clear");
+    expect_end += 64;
+    send_command(make_command(point, delay + 1, 5, 0, 0, 1024, 0, 0));
+    send_zero_window(1'b0, half);
+    send_zero_window(1'b1, half);
+    wait_error(ERROR_MODE, "fabric_reset: MODE sub-block");
+    ahb_expect(ADDR_ERROR_POS, position, "fabric_reset: ERROR_POS of the MODE sub-block");
+
+    ahb_acquire();
+    @(negedge hclk);
+    edge_time = $realtime + 2.5 * HCLK_PERIOD;
+    reset_edge = -1.0;
+    clk_edge = -1.0;
+    fork
+      align_clk(edge_time, phase_ps);
+      begin
+        repeat (2) @(negedge hclk);
+        hresetn <= 1'b0;
+        repeat (FABRIC_RESET_CYCLES) @(negedge hclk);
+        hresetn <= 1'b1;
+      end
+      begin
+        wait (hresetn === 1'b0);
+        @(posedge hclk);
+        reset_edge = $realtime;
+        @(posedge clk);
+        clk_edge = $realtime;
+      end
+    join
+    ahb_release();
+    if (reset_edge - edge_time > 0.0005 || edge_time - reset_edge > 0.0005 ||
+        clk_edge - reset_edge - real'(phase_ps) / 1000.0 > 0.0015 || reset_edge + real'(phase_ps) / 1000.0 - clk_edge > 0.0015)
+      report_error($sformatf("fabric_reset: the first clk edge of the reset came %0.3f ns after its hclk edge at %0.3f ns, not %0.3f ns",
+                             clk_edge - reset_edge, reset_edge, real'(phase_ps) / 1000.0));
+
+    wait_core_ready(1'b0, 1'b0, 2000.0);
+    ahb_read(ADDR_ERROR, value);
+    kept = value === ERROR_MODE;
+    if (!kept)
+      report_error($sformatf("fabric_reset: ERROR reads %h after hresetn, expected %h (reset path %0d ps late, clk %0d ps after hclk)",
+                             value, ERROR_MODE, RESET_DELAYS_PS[delay], phase_ps));
+    ahb_read(ADDR_ERROR_POS, value);
+    kept = kept && value === position;
+    if (value !== position)
+      report_error($sformatf("fabric_reset: ERROR_POS reads %h after hresetn, expected %h (reset path %0d ps late, clk %0d ps after hclk)",
+                             value, position, RESET_DELAYS_PS[delay], phase_ps));
+  endtask
+
+  // Both synchronizers into clk see their inputs change at the same hclk edge, and in
+  // zero-delay simulation they always cross at the same clk edge. The run therefore
+  // delays the reset's input to its synchronizer by a fraction of a clk period, as a
+  // longer wire would, and sweeps the phase of clk against the reset in 10 ps steps.
+  task automatic run_fabric_reset();
+    int  period_ps;
+    int  points;
+    int  kept_count;
+    bit  kept;
+    bit  half;
+    reset_path_forced = 1'b1;
+    period_ps = int'(clk_period * 1000.0);
+    initial_reset();
+    wait_core_ready(1'b0, 1'b0, 2000.0);
+    expect_zero_subblocks(0);
+    points = 0;
+    half = 1'b0;
+    for (int delay = 0; delay < $size(RESET_DELAYS_PS); delay++) begin
+      reset_path_delay = real'(RESET_DELAYS_PS[delay]) / 1000.0;
+      kept_count = 0;
+      for (int phase = 5; phase < period_ps; phase += 10) begin
+        fabric_reset_point(points, delay, phase, half, kept);
+        points++;
+        half = ~half;
+        if (kept)
+          kept_count++;
+      end
+      $display("fabric_reset: reset path %0d ps late (%s), ERROR and ERROR_POS kept at %0d of %0d clk phases",
+               RESET_DELAYS_PS[delay], reset_path_model ? "applied" : "not modelled, paths in step",
+               kept_count, (period_ps + 5) / 10);
+    end
+    wait_beats(points, "fabric_reset: MODE sub-blocks");
+    reset_path_delay = 0.0;
+  endtask
+
   // MAIN
 
   initial begin
@@ -2359,8 +2797,14 @@ module waterbuck_mcp_tb;
       "stalls":   run_stalls();
       "masks":    run_masks();
       "limits":   run_limits();
-      "resets":   run_resets();
-      "ahb":      run_ahb();
+      "resets":   begin
+        run_resets();
+        run_fabric_reset();
+      end
+      "ahb":      begin
+        run_ahb();
+        run_enable_clear();
+      end
       "idle":     run_idle();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
