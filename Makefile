@@ -8,7 +8,7 @@ SHELL := bash
 # LEVEL picks one, and the files of a level other than release 1.0 carry its suffix: the
 # design json, the flow settings read over flow/config.mk, the committed views and, where
 # the level has one, its own functional constraints.
-LEVELS := waterbuck_mcp waterbuck_mcp_l3 waterbuck_mcp_l3_eco waterbuck_mcp_l3_1g25
+LEVELS := waterbuck_mcp waterbuck_mcp_l3 waterbuck_mcp_l3_1g25
 LEVEL ?= waterbuck_mcp
 ifneq ($(words $(filter $(LEVEL),$(LEVELS))),1)
 $(error LEVEL is one of $(LEVELS), not "$(LEVEL)")
@@ -17,14 +17,7 @@ LEVEL_SUFFIX := $(patsubst waterbuck_mcp%,%,$(LEVEL))
 DESIGN_JSON := design$(LEVEL_SUFFIX).json
 CONFIG := signoff/$(LEVEL).toml
 
-# ECO LEVELS
-# A level whose name ends in _eco is a metal-only change of the frozen level before it. Its
-# RTL and bench are the frozen level's with the patches of eco/ applied to a copy, and its
-# layout is the frozen level's final database with the patch script of eco/. It keeps the
-# frozen level's settings.
-FROZEN_LEVEL := $(patsubst %_eco,%,$(filter %_eco,$(LEVEL)))
-FROZEN_SUFFIX := $(patsubst waterbuck_mcp%,%,$(FROZEN_LEVEL))
-LEVEL_SETTINGS := $(if $(FROZEN_LEVEL),flow/config$(FROZEN_SUFFIX).mk,$(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk))
+LEVEL_SETTINGS := $(if $(LEVEL_SUFFIX),flow/config$(LEVEL_SUFFIX).mk)
 COMMITTED_VIEWS := views$(LEVEL_SUFFIX)
 # A level other than release 1.0 may hold stage scripts of its own in flow$(LEVEL_SUFFIX)/,
 # which stand in for flow/'s of the same name. The committed abstract that the settings name
@@ -46,11 +39,9 @@ SDC_SHIFT := constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # A derivative builds the RTL of design.json under its own top, so its file list must be
-# that of design.json with the top added last. An ECO level lists the frozen level's files
-# in its patched copy. A speed grade lists its base level's files, each taken from the
-# grade's own RTL folder (rtl$(LEVEL_SUFFIX)/) where a file of that name stands there, so
-# that the base level's files stay as they are.
-ECO_SOURCE := build/$(LEVEL)/source
+# that of design.json with the top added last. A speed grade lists its base level's files,
+# each taken from the grade's own RTL folder (rtl$(LEVEL_SUFFIX)/) where a file of that name
+# stands there, so that the base level's files stay as they are.
 GRADE_BASE_waterbuck_mcp_l3_1g25 := waterbuck_mcp_l3
 GRADE_BASE := $(GRADE_BASE_$(LEVEL))
 GRADE_RTL := rtl$(LEVEL_SUFFIX)
@@ -59,11 +50,6 @@ BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 GRADE_FILES := $(foreach file,$(BASE_FILES),$(if $(wildcard $(GRADE_RTL)/$(notdir $(file))),$(GRADE_RTL)/$(notdir $(file)),$(file)))
 ifneq ($(RTL_FILES),$(GRADE_FILES))
 $(error $(DESIGN_JSON) must list the files of the base level's design file, from $(GRADE_RTL)/ where one stands there)
-endif
-else ifneq ($(FROZEN_LEVEL),)
-FROZEN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design$(FROZEN_SUFFIX).json"))["files"]))')
-ifneq ($(RTL_FILES),$(addprefix $(ECO_SOURCE)/,$(FROZEN_FILES)))
-$(error $(DESIGN_JSON) must list the files of design$(FROZEN_SUFFIX).json in $(ECO_SOURCE))
 endif
 else ifneq ($(LEVEL_SUFFIX),)
 BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -86,26 +72,8 @@ LINT_RULES = $(firstword $(wildcard lint/$(LEVEL).vlt) lint/waterbuck_mcp.vlt)
 lint:
 	verilator --lint-only -Wall --top-module $(DESIGN_TOP) $(LINT_RULES) $(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) -v tb/scan_clock_gates.sv
 
-bench: $(if $(FROZEN_LEVEL),eco-source)
+bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
-
-# PATCHED COPY
-# The frozen RTL and bench with the ECO's patches. A file is rewritten only where its
-# content changes, so the stages that read it keep their stamps.
-ECO_PATCHES := eco/id_rtl.patch eco/id_bench.patch
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
-	@cp -r rtl tb $(ECO_SOURCE).new/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
-	@cd $(ECO_SOURCE).new && find . -type f | sort | while read -r file; do \
-		cmp -s $$file ../source/$$file || { mkdir -p ../source/$$(dirname $$file); cp $$file ../source/$$file; echo "patched copy: $$file"; }; \
-	done
-	@rm -rf $(ECO_SOURCE).new
-
-ifneq ($(FROZEN_LEVEL),)
-$(RTL_FILES): eco-source
-endif
 
 # FLOW
 include tools/tools.mk

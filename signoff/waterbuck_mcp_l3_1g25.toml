@@ -3,7 +3,7 @@ design = "design_l3_1g25.json"
 
 [vars]
 build = "build/waterbuck_mcp_l3_1g25"  # signoff run ... -D build=FOLDER judges another build of the flow
-frozen = "build/waterbuck_mcp_l3"      # release 2.2's build, whose footprint the grade keeps
+frozen = "build/waterbuck_mcp_l3"      # the three-lane macro's build, whose footprint the grade keeps
 
 [files]
 synth = "$build/synth.v"
@@ -14,7 +14,7 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.25 GHz grade replaces release 2.2's macro in the same floorplan, so its ports, pin shapes, pin order and outline stay release 2.2's; its cells, placement and wiring are its own"
+reason = "the 1.25 GHz grade replaces the three-lane macro in the same floorplan, so its ports, pin shapes, pin order and outline stay the three-lane macro's; its cells, placement and wiring are its own"
 
 # MODES
 [[mode]]
