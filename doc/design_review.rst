@@ -560,3 +560,108 @@ are the grade's layouts, ``g-drc`` their further DRC draws, and ``rel-8`` the re
        and the grade's abstract, supply pins included, must equal release 2.2's.
      - byte-for-byte rebuilds of 1.0, 2.2 and 2.3 in ``rel-8``; the bench's ID check; the
        abstract compared with ``views_l3/``
+
+Release 4.0 settings crossing
+-----------------------------
+
+The plan of release 4.0 (Waterbuck-MCP plan, Release 4.0 settings crossing) was reviewed
+against the requirements, the plan and the interface specification alone, with each case
+worked edge by edge at both clock periods and with each synchronizer resolving one edge
+early or late. R36 to R39 are the plan's own decisions, on which the review found no
+fault; R40 to R45 are the review's findings. Runs ``r4-1`` to ``r4-3`` are the new layouts
+(Waterbuck-MCP runs, Release 4.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - With ``CTRL`` = 3 and commands offered back to back, a write of ``CTRL`` = 0 lets the
+       queue take one command in the cycle after the edge at which the core's ``ENABLE``
+       falls, and stores it with the new ``DEPTH10``: its samples are clipped to 255.
+     - high
+     - ``cmd_ready`` is registered from the next state of the core's ``settings_valid``
+       and ``ENABLE``. The review worked takes that clear, set or keep ``ENABLE``, commands
+       at the take edge and after it, and the fabric reset at a take, and found no fault.
+     - bench test ``enable_stop``
+   * - R37
+     - A fabric reset with the settings request at 1 pulls the request to 0 at the edge at
+       which ``hresetn_q`` changes. Where the core sees the request first, it takes the
+       held word again and repeats its ``ERROR`` clear, so an error recorded after the last
+       clear is lost and ``ERROR_POS`` is re-armed.
+     - medium
+     - The request is pulled to 0 at the reset's third edge. The review recomputed the
+       margins: the take is masked at least 3.2 ns (888 ps) and 3.4 ns (800 ps) before the
+       change can act, and the change has acted at least 3.2 and 3.4 ns before the mask
+       can end, at the minimum reset of four ``hclk`` cycles.
+     - bench test ``fabric_reset_clear`` (reset path delayed by 0 to 120 ps, ``clk`` phase
+       swept)
+   * - R38
+     - Other crossings whose signals change at one edge: the status request and the core
+       reset, and the settings acknowledge and the core reset.
+     - low
+     - No change. The fabric side may copy the held snapshot once more, or start a
+       transfer that the core reset cancels, and neither changes what a read shows. Both
+       rest on the held words having no reset (R40).
+     - ``resets`` (each reset in each cycle of a transfer)
+   * - R39
+     - Each new mask set must tell itself apart from the released ones.
+     - low
+     - Base revisions 1, 2 and 3: 0x5742_0110, 0x5742_0220 and 0x5742_0230, set by a
+       parameter of the top. The review found the values missing from the specification's
+       table, which now has them.
+     - the bench's ID-field check at each level
+   * - R40
+     - If a fabric reset cleared the held settings word, or a core reset the status
+       snapshot, a take or copy in flight could catch a mix of old and new bits, and the
+       registered ``cmd_ready`` and the ``ENABLE`` register could take different values of
+       one bit. The plan did not say which registers have no reset.
+     - medium (none in the RTL)
+     - Neither word has a reset, as the RTL already built them. The plan now says so.
+     - ``resets``; the four-state check
+   * - R41
+     - Release 2.3's level rebuilds release 2.2's database, whose RTL release 4.0 changes,
+       so ``make signoff`` at release 4.0 could not sign it off.
+     - medium
+     - The level is superseded by release 4.0's three-lane macro, which carries the ``ID``
+       fields in its RTL. Its files stay in the tree as they ran at ``1ed670c`` and no longer
+       build; ``make released-check`` compares them with that commit.
+     - ``make released-check`` in CI
+   * - R42
+     - After a long fabric reset the first status copy can hold a snapshot from before the
+       reset ended, older than the specification's age bounds of the copies.
+     - low
+     - The specification now says that the bounds hold from the second copy after a fabric
+       reset. No RTL change.
+     - reasoning only; no test reads a copy's age after a reset
+   * - R43
+     - ``cmd_ready`` rises when the core takes the settings word after a reset, up to two
+       ``hclk`` cycles before the transfer ends, where the specification said it stayed 0
+       until the end.
+     - low
+     - The specification now says that it stays 0 until the core takes the word.
+     - ``resets``
+   * - R44
+     - ``CORE_READY`` can rise only with the second copy after a transfer ends, where the
+       first copy holds a snapshot from before the take.
+     - low
+     - The specification now says that it rises with the first copy of a snapshot taken
+       after the take.
+     - ``ahb``
+   * - R45
+     - At a core reset the fabric side pulls the settings request to 0 only once it sees
+       the reset through its synchronizer, and the change then crosses back. With each path
+       at one core period and each first stage resolving late, the change can reach the
+       core after a reset of the minimum length has ended, and the core then takes the
+       held word once more with settings from before the reset.
+     - low
+     - Open. The worst case needs about 15.3 ns of ``rst_n`` at 888 ps and 14.8 ns at 800
+       ps (four ``hclk`` and six ``clk`` periods), against the minimum of 14.2 and 12.8 ns.
+       With no late resolution 12.0 and 11.6 ns suffice. A longer minimum reset, or a core
+       that waits for the request's change, is left for a later release.
+     - reasoning only; listed in the README's open items

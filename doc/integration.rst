@@ -210,8 +210,8 @@ Resets
      - ``hreadyout`` is 1, the core finishes accepted commands, and ``cmd_ready`` is 0 at
        the latest 8 ``clk`` cycles after ``hresetn`` falls
 
-After either reset ``cmd_ready`` stays 0 until the fabric side has sent its ``CTRL`` value
-to the core again. ``ENABLE`` resets to 0, so software writes ``CTRL`` to start the block.
+After either reset ``cmd_ready`` stays 0 until the core has taken the ``CTRL`` value that
+the fabric side sends again. ``ENABLE`` resets to 0, so software writes ``CTRL`` to start the block.
 ``rst_n`` needs no edge alignment to either clock. ``hresetn`` is an AHB-Lite input with
 the port budget below. The full rules are in the Waterbuck-MCP interface specification
 (Resets).

@@ -492,8 +492,8 @@ and Beat spacing at 3 lanes).
 
 Release 2.3 defined bits 7:0 as one metal revision. Every ``ID`` shipped before the split
 has a metal revision below 16 and base revision 0, so each reads the same in the split
-fields. A metal-only change of the 1.25 GHz grade reads 0x5742_0211, which no layout of
-release 2.3's base can read.
+fields. A metal-only change of release 4.0's 1.25 GHz grade reads 0x5742_0231, which no
+layout of another base revision can read.
 
 .. list-table::
    :header-rows: 1
@@ -523,9 +523,26 @@ release 2.3's base can read.
      - 3
      - 1
      - 0
+   * - ``waterbuck_mcp`` (release 4.0)
+     - 0x5742_0110
+     - 2
+     - 1
+     - 0
+   * - ``waterbuck_mcp_l3`` (release 4.0)
+     - 0x5742_0220
+     - 3
+     - 2
+     - 0
+   * - ``waterbuck_mcp_l3`` at 1.25 GHz (release 4.0)
+     - 0x5742_0230
+     - 3
+     - 3
+     - 0
 
 Release 2.2 of the three-lane macro predates these fields and reads as release 1.0's block,
-so software that must tell the two apart needs release 2.3.
+so software that must tell the two apart needs release 2.3 or later. Releases 1.0 to 3.0
+carry two faults of the settings transfer that release 4.0 mends (Waterbuck-MCP
+integration notes, Settings transfer in releases 1.0 to 3.0).
 
 ``STATUS`` bits 1 to 4, ``ERROR``, ``ERROR_POS`` and ``COUNT`` are copies of core state.
 The core sends them to the fabric side over and over by a request and acknowledge
@@ -571,8 +588,9 @@ take. As for the copies, each synchronizer can take a toggle one edge early or l
 
 ``STATUS.CORE_READY`` is 1 when no settings transfer is waiting or in flight and the copies
 show the core out of reset, holding settings that it took since the last reset of either
-domain and that equal ``CTRL``. It rises with the first status copy after the transfer
-ends, so for up to the copies' age a read can show ``SEND_BUSY`` and ``CORE_READY`` both 0.
+domain and that equal ``CTRL``. It rises once the transfer has ended and the first copy of a
+snapshot that the core took after taking the word has arrived, so for up to the copies' age
+a read can show ``SEND_BUSY`` and ``CORE_READY`` both 0.
 
 Resets
 ------
@@ -610,12 +628,13 @@ so ``cmd_ready`` is 0 at the latest 8 ``clk`` cycles after ``hresetn`` falls, an
 waits for the settings that the fabric side sends again after the reset.
 
 After the reset of either domain the fabric side sends its ``CTRL`` value to the core
-once, and ``cmd_ready`` stays 0 until that transfer has ended. Since ``ENABLE`` resets to
-0, software writes ``CTRL`` to start the block. An access in the first ``hclk`` cycle
+once, and ``cmd_ready`` stays 0 until the core takes that transfer's word. Since
+``ENABLE`` resets to 0, software writes ``CTRL`` to start the block. An access in the first ``hclk`` cycle
 after ``hresetn`` rises is served normally. The copies of core state (``STATUS`` bits 1 to
 4, ``ERROR``, ``ERROR_POS`` and ``COUNT``) read 0 in that cycle, and show the core's state
-from the next status transfer on. Clears of ``ERROR`` that are still waiting to be sent are
-dropped by a fabric reset.
+from the next status transfer on. That first copy can hold a snapshot that the core took
+before the reset ended, so the copies' age bounds hold from the second copy after a fabric
+reset. Clears of ``ERROR`` that are still waiting to be sent are dropped by a fabric reset.
 
 Test
 ----

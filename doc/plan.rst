@@ -896,7 +896,10 @@ synchronizer or held data qualified by one, bounded by a maximum delay of one co
 Every control register has a synchronous reset, because the ASAP7 scan flip-flops have no
 reset pin. Datapath storage (window, segment, lane stages, chroma mask) has none. ``rst_n``
 enters a two-flop synchronizer. ``hresetn`` is used directly in the ``hclk`` domain and
-reaches the core through a synchronizer.
+reaches the core through a synchronizer. The held words of both crossings (the settings
+word and the status snapshot) have no reset: each changes only when its sender starts a
+transfer, so a reset of either domain never changes a word that the other side may be
+taking.
 
 Each unit has a root clock gate, enabled when the unit has a valid token in or entering its
 stages and the pipeline is not stalled, or while the core is in reset. The gates of the
@@ -1619,6 +1622,55 @@ frozen there; the floorplan holds 8,512.7 um2 of scan-inserted cells (54.1%). Th
 full layout (``g-1``) signed off, and showed the recovery taking the stall path from
 +222.1 to +121.6 ps; ``g-2`` keeps the stall cone out of the recovery and is the grade's
 layout.
+
+Release 4.0 settings crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults lay in the settings path that every level shares, so every layout of releases
+1.0 to 3.0 carries them. Release 4.0 mends the RTL and lays out the three macros again
+(``waterbuck_mcp``, ``waterbuck_mcp_l3`` at 888 ps and its 1.25 GHz grade), each a new
+mask set in its released footprint. Its decisions, with the review's rows R36 to R39
+(Waterbuck-MCP design review, Release 4.0 settings crossing):
+
+- ``cmd_ready`` from the settings' next state (R36). The command queue registered its
+  ready from the core's settings registers as they stood before the edge that loads them,
+  so a command could be taken in the cycle after the edge that cleared ``ENABLE``, and
+  stored with the new ``DEPTH10``. The settings crossing now gives the queue the next state
+  of ``settings_valid`` and ``ENABLE`` (the taken word's bit, and the fabric reset as the
+  core sees it), and ``cmd_ready`` stays a register output. The path from the held word
+  into the queue's ready register is qualified by the take, as the word's path into the
+  settings registers is.
+- Fabric reset before the request's change (R37). At a fabric reset the request was pulled
+  to 0 at the reset's first ``hclk`` edge, the edge at which ``hresetn_q`` also changes. The
+  two cross in separate synchronizers, so the core could see the request change first,
+  take the held word again and repeat its ``ERROR`` clear. The request is now pulled to 0
+  at the reset's third edge, 5 ns after the first. The reset reaches the core's take logic
+  within four core periods of the first edge (a path within one period, a first stage that
+  resolves one edge late, the second stage), 3.6 ns at 888 ps and 3.2 ns at 800 ps, so the
+  take is masked and the acknowledge cleared before the change can arrive. The change
+  itself arrives within four core periods of the third edge, 8.6 ns after the first. The
+  mask ends no earlier than two core periods after the first edge with ``hresetn`` high,
+  which comes at least four ``hclk`` cycles (10 ns) after the first edge of the reset. Both
+  margins rest on the specification's 400 MHz ``hclk`` and its minimum reset.
+- Other crossings that change together (R38). The status crossing's request and the
+  core's reset change at one ``clk`` edge and cross separately, and so do the settings
+  acknowledge and the core's reset. In the first, the fabric side may copy the held
+  snapshot once more before it sees the reset, which gives the values that it already
+  holds. In the second, it may start a transfer that the core reset then cancels, whose
+  clear the core reset makes void. Neither needs a change.
+- ``ID`` (R39). Each new mask set counts up its base revision: the two-lane macro reads
+  0x5742_0110, the three-lane macro 0x5742_0220 and its 1.25 GHz grade 0x5742_0230. The
+  top sets the fields by parameter, and the grade's top (``rtl_l3_1g25/``) sets its base
+  revision.
+- Footprints. Every level's floorplan sets each signal pin to its shape in the macro's
+  committed abstract (``PIN_SHAPES_LEF``), and the view check compares the new abstract
+  with the committed one, so the pins, pin order and outline stay those of releases 1.0
+  and 2.2. The grade's ``[frozen]`` table keeps its ports, pins, pin order and outline
+  against the three-lane macro's final DEF.
+- Release 2.3's metal-only change of release 2.2 is not needed by the new layouts, which
+  carry the ``ID`` fields in the RTL. Its patches, scripts and configuration stay in the
+  tree as they ran at its commit, ``1ed670c``, and no longer build.
+- Every other target, setting and margin stays as for the released layouts.
 
 Power grid
 ----------
