@@ -58,6 +58,15 @@ $(error $(DESIGN_JSON) must list the files of design.json and then rtl/$(LEVEL).
 endif
 endif
 
+# A speed grade's sign-off compares its footprint with its base level's final DEF, which the
+# base level's own stages build first.
+ifneq ($(GRADE_BASE),)
+.PHONY: grade-base
+grade-base:
+	$(MAKE) --no-print-directory LEVEL=$(GRADE_BASE) THREADS=$(THREADS) gds
+signoff-level: grade-base
+endif
+
 .PHONY: help
 help:
 	@echo "targets: cases lint bench synth floorplan scan gpl place checks floorplan-check equiv mutant-proof early views views-check views-commit own-checks random-start power paths leakage lane-size ci signoff"
