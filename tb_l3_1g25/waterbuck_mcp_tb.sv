@@ -2596,14 +2596,24 @@ module waterbuck_mcp_tb;
                              stream_value, stop_value));
   endtask
 
+  // The stream's windows are fed by a process of their own, which run_enable_clear starts.
+  // A fork in the task stopped Verilator's build of the netlist bench with SAIF tracing
+  // (an internal error in V3Localize).
+  event pulse_windows_start;
+
+  initial begin
+    forever begin
+      @(pulse_windows_start);
+      pulse_windows();
+    end
+  end
+
   task automatic run_enable_clear();
     // The stream checks its own beats, so the case checker of the run before it stands down
     check_on = 1'b0;
     bring_up(1'b1, 1'b1);
     stream_on = 1'b1;
-    fork
-      pulse_windows();
-    join_none
+    -> pulse_windows_start;
     enable_clear_sweeps(2'b11, 2'b00);
     enable_clear_sweeps(2'b01, 2'b10);
     #(100.0);
