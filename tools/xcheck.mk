@@ -45,17 +45,20 @@ random-start:
 	done; done; exit $$status
 
 # LATE FABRIC RESET PATH
-# The bench's resets run again with tb/reset_path_delay.sv as a second top, which delays the
-# fabric reset into the core's synchronizer against the settings request. The exit code goes
-# into the log, which the check reads.
+# The bench's resets run again with tb/reset_path_delay.sv as a second top, once with the
+# fabric reset's path into the core's synchronizer late against the settings request, and
+# once with the request's path late. The exit code goes into each log, which the check reads.
 RESET_PATH_DIR := $(CHECK_DIR)/reset_path
 RESET_PATH_BENCH := tb/reset_path_delay.sv
+RESET_PATH_MODES := reset request
 
 .PHONY: reset-path-sim
 reset-path-sim:
 	@mkdir -p $(RESET_PATH_DIR)
-	@status=0; $(POPPY) sim --top $(BENCH_TOP) --top reset_path_delay --seed 1 --threads $(THREADS) \
+	@for mode in $(RESET_PATH_MODES); do status=0; \
+		$(POPPY) sim --top $(BENCH_TOP) --top reset_path_delay --seed 1 --threads $(THREADS) \
 		--build-threads $(THREADS) $(addprefix +define+,$(BENCH_DEFINES)) \
 		$(RTL_FILES) $(addprefix -v ,$(MACRO_MODELS)) tb/scan_clock_gates.sv $(BENCH_FILES) $(RESET_PATH_BENCH) \
-		+test=resets +period_ns=$(CLOCK_PERIOD_NS) > $(RESET_PATH_DIR)/rtl.log 2>&1 || status=$$?; \
-		echo "simulator exit $$status" >> $(RESET_PATH_DIR)/rtl.log
+		+test=resets +late_path=$$mode +period_ns=$(CLOCK_PERIOD_NS) > $(RESET_PATH_DIR)/$$mode.log 2>&1 || status=$$?; \
+		echo "simulator exit $$status" >> $(RESET_PATH_DIR)/$$mode.log; \
+	done
