@@ -18,17 +18,20 @@ own-checks:
 
 # LATE FABRIC RESET PATH
 # The bench's resets run on the RTL with the fabric reset's path into the core's
-# synchronizer 0, 30, 60 and 120 ps late against the settings request, at every clk phase
-# in 10 ps steps. The check passes on the simulator's exit 0, BENCH PASS, no error line, and
-# all four delays applied.
+# synchronizer, and then the settings request's path, 0, 30, 60 and 120 ps late against the
+# other, at every clk phase in 10 ps steps, while cmd_ready is watched after each fabric
+# reset. Each run passes on the simulator's exit 0, BENCH PASS, no error line, and all four
+# delays applied.
 reset-path: reset-path-sim
-	@log=$(RESET_PATH_DIR)/rtl.log; \
+	@status=0; for mode in $(RESET_PATH_MODES); do log=$(RESET_PATH_DIR)/$$mode.log; \
 	if grep -qx 'simulator exit 0' $$log && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|^ERROR\|assertion failed' $$log \
+		&& grep -q "reset_path_delay: the $$mode path is late" $$log \
 		&& [ "$$(grep -c 'fabric_reset: reset path [0-9]* ps late (applied)' $$log)" = 4 ]; then \
-		echo "reset-path: PASS"; grep 'fabric_reset: reset path' $$log; \
+		echo "reset-path: PASS with the $$mode path late"; grep 'fabric_reset: reset path' $$log; \
 	else \
-		echo "reset-path: FAIL ($$log)"; grep -m 6 '^ERROR\|BENCH FAIL\|fabric_reset: reset path\|simulator exit' $$log; exit 1; \
-	fi
+		echo "reset-path: FAIL with the $$mode path late ($$log)"; \
+		grep -m 6 '^ERROR\|BENCH FAIL\|fabric_reset: reset path\|simulator exit' $$log; status=1; \
+	fi; done; exit $$status
 
 # CELL MODELS
 # Verilator cannot read the kit's cell models, so two-state models of the typical
