@@ -744,12 +744,43 @@ by -56 to +24 ps on the mean by port group. A top takes them from ``views_l3_1g2
 view check read every port of the models within 0.50 ps of flat timing on ``g-2``.
 
 The spare cells are whole: no metal change has been made to the grade. A metal-only change
-of it raises ``ID``'s metal revision to 1, 0x5742_0211.
+of release 4.0's grade raises ``ID``'s metal revision to 1, 0x5742_0231.
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 lays out the three macros again with two mends of the settings transfer
+(Waterbuck-MCP plan, Release 4.0 settings crossing). For the top it changes only these:
+
+- ``ID`` reads 0x5742_0110 (two lanes), 0x5742_0220 (three lanes at 888 ps) and
+  0x5742_0230 (three lanes at 1.25 GHz), each a new base revision.
+- Each abstract equals the one before it line for line (``views/`` release 1.0's,
+  ``views_l3/`` and ``views_l3_1g25/`` release 2.2's): outline, pins, pin order, layers and
+  supply pins. Macro places, power grid, spare clusters, chain count, port budgets and
+  ``hclk`` stay as they were.
+- The Liberty views are new, cut from the new layouts, so the top's timing is closed
+  again with them and its ``clk`` tree balanced to their insertion delay
+  (Waterbuck-MCP runs, Release 4.0).
+- The interface's behaviour changes only where the earlier releases were faulty, below.
+
+Settings transfer in releases 1.0 to 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layout of releases 1.0, 2.0 to 2.3 and 3.0 carries two faults that release 4.0
+mends. Software for those macros can avoid both:
+
+- A command taken in the cycle after the core clears ``ENABLE`` runs at the new
+  ``DEPTH10``. A driver that stops a stream by writing ``CTRL`` therefore stops the
+  mode-info stage first, so that no command is offered while the write crosses.
+- A fabric reset with the settings request at 1 (an odd number of transfers since the last
+  reset of either domain) can make the core take the last settings word again, which
+  repeats its ``ERROR`` clear and re-arms ``ERROR_POS``. Software that must keep an error
+  across a fabric reset reads ``ERROR`` and ``ERROR_POS`` before asserting ``hresetn``.
 
 Spare cells
 ~~~~~~~~~~~
 
-Releases 2.1, 2.2, 2.3 and 3.0 carry 42 clusters of spare cells for fixes in metal only, 504 cells in all,
+Releases 2.1, 2.2, 2.3, 3.0 and 4.0 carry 42 clusters of spare cells for fixes in metal only, 504 cells in all,
 fixed in place and marked dont_touch. Each cluster has a tie cell (``TIELOx1``), two
 ``NAND2x1``, two ``NOR2x1``, ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI22x1`` and two
 scan flops (``SDFHx1``), all RVT. Every input, the flops' ``CLK``, ``SE`` and ``SI``

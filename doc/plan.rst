@@ -1579,19 +1579,18 @@ rows R30 to R35 (Waterbuck-MCP design review, Release 3.0 speed grade):
 - Function and the frozen releases (R35). The grade is a new mask set of the derivative's
   function with release 2.3's ``ID`` change in its RTL. The ``ID``'s low byte splits into a
   base revision (bits 7:4) and a metal revision (bits 3:0), and the grade reads 0x5742_0210.
-  Its one changed RTL file, ``ahb_regs.sv``, stands in ``rtl_l3_1g25/``, which its design
-  file lists in place of the derivative's; the Makefile checks that the list is otherwise
-  the derivative's. Its bench, ``tb_l3_1g25/``, is the locked bench with the ID-field check
-  at the grade's value. Releases 1.0, 2.2 and 2.3 keep every file: ``make released-check``
-  compares their RTL, bench, constraints, flow, settings and configuration with release
-  2.3's commit.
+  Its changed RTL stands in ``rtl_l3_1g25/``, whose files its design file lists in place of
+  the derivative's; the Makefile checks that the list is otherwise the derivative's. Its
+  bench, ``tb_l3_1g25/``, is the derivative's with the ID-field check at the grade's value.
+  Since release 4.0 the top sets the ``ID`` fields by parameter, so the grade's one file
+  there is its top.
 - Drop-in footprint. The outline, macro places, power grid with its M9 straps, spare grid
   and chain count are release 2.2's settings. The pin placer puts the south edge's ports by
-  the netlist, so the grade's floorplan stage (``flow_l3_1g25/floorplan.tcl``) runs the
-  derivative's and then sets every signal pin to its shape in release 2.2's committed
-  abstract. The sign-off configuration's ``[frozen]`` table keeps ports, pins, pin order and
-  outline against release 2.2's final DEF, and the grade's abstract must equal release
-  2.2's, supply pins included.
+  the netlist, so after it the floorplan sets every signal pin to its shape in the
+  three-lane macro's committed abstract (``PIN_SHAPES_LEF``, at every level since release
+  4.0). The sign-off configuration's ``[frozen]`` table keeps ports, pins, pin order and
+  outline against the three-lane macro's final DEF, and the grade's abstract must equal
+  its, supply pins included.
 - Path classes first (R30). The grade's first synthesis at 800 ps and its global placement
   with the synthesis flavours, scan flops, clock gates, derates and uncertainty give the
   failing endpoints at SS by class (``scripts/path_classes.py``): port paths by edge, SRAM
