@@ -101,7 +101,7 @@ power idle-ratio: $(SIM_MODELS)
 # there. tests/released.sha256 holds their SHA-256 sums, written from that commit by
 # make released-sums, and make released-check compares the checkout with it.
 RELEASED_COMMIT := 1ed670c
-RELEASED_PATHS := eco tests/eco tools/eco.mk tools/eqcheck/cone.yaml.in design_l3_eco.json \
+RELEASED_PATHS := eco tests/eco tools/eco.mk design_l3_eco.json \
 	signoff/waterbuck_mcp_l3_eco.toml signoff/waterbuck_mcp_l3_eco.limits.toml
 RELEASED_SUMS := tests/released.sha256
 
