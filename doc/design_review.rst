@@ -655,13 +655,12 @@ fault; R40 to R45 are the review's findings. Runs ``r4-1`` to ``r4-3`` are the n
      - ``ahb``
    * - R45
      - At a core reset the fabric side pulls the settings request to 0 only once it sees
-       the reset through its synchronizer, and the change then crosses back. With each path
-       at one core period and each first stage resolving late, the change can reach the
-       core after a reset of the minimum length has ended, and the core then takes the
-       held word once more with settings from before the reset.
-     - low
-     - Open. The worst case needs about 15.3 ns of ``rst_n`` at 888 ps and 14.8 ns at 800
-       ps (four ``hclk`` and six ``clk`` periods), against the minimum of 14.2 and 12.8 ns.
-       With no late resolution 12.0 and 11.6 ns suffice. A longer minimum reset, or a core
-       that waits for the request's change, is left for a later release.
-     - reasoning only; listed in the README's open items
+       the reset through its synchronizer, and the change then crosses back. If the change
+       reached the core after a reset of the minimum length had ended, the core would take
+       the held word once more with settings from before the reset.
+     - none
+     - No fault, no change. A first stage that resolves late takes a change no later than
+       one that just missed the edge, so the round trip is at most three ``hclk`` and five
+       ``clk`` periods (about 12.0 ns at 888 ps and 11.6 ns at 800 ps), within the minimum
+       reset of 14.2 and 12.8 ns.
+     - reasoning only
